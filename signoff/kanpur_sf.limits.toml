@@ -101,3 +101,8 @@ load_ff = 10000.0
 [[goal]]
 figure = "bench_snoops_per_bus_clock"
 min = 1.0
+
+# outline at the RTL freeze: square core at 53% utilization, keep-out included, inside the 80-pad ring (2,314 um a side)
+[[goal]]
+figure = "die_area_um2"
+max = 5354596
