@@ -2,7 +2,7 @@ source [file dirname [info script]]/setup.tcl
 
 read_db $::env(FLOW_CTS_INPUT)
 read_constraints
-source $platform/setRC.tcl
+source [file dirname [info script]]/rc.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 

@@ -3,7 +3,7 @@ source [file dirname [info script]]/setup.tcl
 read_db $flow_dir/cts.odb
 set ::clock_tree_built 1
 read_constraints
-source $platform/setRC.tcl
+source [file dirname [info script]]/rc.tcl
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 set block [ord::get_db_block]
@@ -73,26 +73,47 @@ check_placement -verbose
 set_global_routing_layer_adjustment Metal2 0.65
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set congestion_report $flow_dir/groute_congestion.rpt
-file delete -force $congestion_report $flow_dir/groute_congestion_design.rpt $flow_dir/groute_congestion_timing.rpt
+file delete -force $congestion_report $flow_dir/groute_congestion_design.rpt $flow_dir/groute_congestion_timing.rpt \
+  $flow_dir/groute_congestion_final.rpt $flow_dir/groute_congestion_buffers.rpt
 global_route -congestion_report_file $congestion_report -congestion_iterations 100 -allow_congestion -verbose
 
 # repair on global-route parasitics
 # Routes that leave the macro column detour around the macros, so nets such
 # as the write data of the backup macros, whose sources sit in the northern
-# channels, came out twice their placement estimate (2.9 ns of slew and
-# -2.53 ns at the macro pin). Design and timing are repaired again on the
-# routed wires, and the moved cells are routed again incrementally.
+# channels, came out twice their placement estimate. Design and timing are
+# repaired again on the routed wires, and the moved cells are routed again
+# incrementally. Hold cells and the reroute cost setup paths up to 0.4 ns,
+# so slew, capacitance and setup are repaired once more after them, to a
+# setup margin that covers the difference between global and detailed wires.
+# The slew margin of 20% keeps the macro pins under their limit at the
+# typical corner (0.476 ns against 0.595 ns at the slow one), which the
+# flow does not load.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/groute_congestion_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin 0.3 -repair_tns 100
 repair_timing -hold -hold_margin 0.1
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/groute_congestion_timing.rpt
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -setup -setup_margin 0.3 -repair_tns 100
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/groute_congestion_final.rpt
+
+# Fanout buffers that repair_design adds are sized before their nets have a
+# route, and one buf_1 came to drive 526 fF once routed (3.4 ns of slew).
+# Their nets are repaired once more on their own routes.
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/groute_congestion_buffers.rpt
 
 # antennas
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
@@ -109,7 +130,8 @@ report_tns -max
 report_tns -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-foreach report [list $congestion_report $flow_dir/groute_congestion_design.rpt $flow_dir/groute_congestion_timing.rpt] {
+foreach report [list $congestion_report $flow_dir/groute_congestion_design.rpt $flow_dir/groute_congestion_timing.rpt $flow_dir/groute_congestion_final.rpt \
+  $flow_dir/groute_congestion_buffers.rpt] {
   if {[file exists $report] && [file size $report] > 0} {
     write_db $flow_dir/groute_congested.odb
     error "global routing left overflow, listed in $report"

@@ -3,7 +3,7 @@ source [file dirname [info script]]/setup.tcl
 read_db $flow_dir/pdn.odb
 read_constraints
 check_constraints
-source $platform/setRC.tcl
+source [file dirname [info script]]/rc.tcl
 
 # signals stay on Metal2 to Metal5, with Metal1 left to the cells' own pins
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5

@@ -2,7 +2,7 @@ source [file dirname [info script]]/setup.tcl
 
 read_db $flow_dir/place.odb
 read_constraints
-source $platform/setRC.tcl
+source [file dirname [info script]]/rc.tcl
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 set db [ord::get_db]
