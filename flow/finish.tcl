@@ -1,6 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 
-read_db $flow_dir/route.odb
+read_db $flow_dir/eco.odb
 set ::clock_tree_built 1
 read_constraints
 

@@ -13,9 +13,9 @@ FLOW_PIN = taskset -c $(FLOW_CPUS)
 FLOW_TIME = env time -f 'elapsed %e s, peak %M kB'
 FLOW_OPENROAD = $(FLOW_PIN) $(FLOW_TIME) openroad -exit -no_init -threads $(FLOW_THREADS)
 FLOW_KLAYOUT = $(FLOW_PIN) $(FLOW_TIME) klayout -zz
-FLOW_COMMON = flow/setup.tcl $(FLOW_SDC)
+FLOW_COMMON = flow/setup.tcl flow/rc.tcl $(FLOW_SDC)
 
-.PHONY: synth floorplan scan pdn place cts groute route finish gds pictures flow-stamps
+.PHONY: synth floorplan scan pdn place cts groute route eco finish gds pictures flow-stamps
 .PHONY: floorplan-check floorplan-check-case FORCE
 
 synth: $(FLOW_DIR)/synth.v
@@ -26,6 +26,7 @@ place: $(FLOW_DIR)/place.odb
 cts: $(FLOW_DIR)/cts.odb
 groute: $(FLOW_DIR)/groute.odb
 route: $(FLOW_DIR)/route.odb
+eco: $(FLOW_DIR)/eco.odb
 finish: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 pictures: $(FLOW_DIR)/placed.png $(FLOW_DIR)/routed.png
@@ -41,7 +42,7 @@ STAMP_INPUTS_pdn = flow/pdn.tcl $(FLOW_COMMON)
 STAMP_INPUTS_place = flow/place.tcl $(FLOW_COMMON)
 STAMP_INPUTS_cts = flow/cts.tcl $(FLOW_COMMON)
 STAMP_INPUTS_groute = flow/groute.tcl $(FLOW_COMMON)
-STAMP_INPUTS_route = flow/route.tcl $(FLOW_COMMON)
+STAMP_INPUTS_route = flow/route.tcl flow/eco.tcl flow/trunk.tcl $(FLOW_COMMON)
 STAMP_INPUTS_finish = flow/finish.tcl $(FLOW_COMMON)
 STAMP_INPUTS_gds = flow/gds.py flow/fill.py
 STAMP_INPUTS_pictures = flow/picture.py flow/gds.py
@@ -87,11 +88,12 @@ $(FLOW_DIR)/groute.odb: $(FLOW_STAMPS)/groute.sha1 $(FLOW_DIR)/cts.odb
 	$(FLOW_OPENROAD) flow/groute.tcl > $(FLOW_DIR)/logs/groute.log 2>&1 \
 	  || (tail -30 $(FLOW_DIR)/logs/groute.log; exit 1)
 
-$(FLOW_DIR)/route.odb: $(FLOW_STAMPS)/route.sha1 $(FLOW_DIR)/groute.odb
+# detailed routing, then the repair on the extracted wires in the same session
+$(FLOW_DIR)/route.odb $(FLOW_DIR)/eco.odb &: $(FLOW_STAMPS)/route.sha1 $(FLOW_DIR)/groute.odb
 	$(FLOW_OPENROAD) flow/route.tcl > $(FLOW_DIR)/logs/route.log 2>&1 \
 	  || (tail -30 $(FLOW_DIR)/logs/route.log; exit 1)
 
-$(FLOW_DIR)/final.odb: $(FLOW_STAMPS)/finish.sha1 $(FLOW_DIR)/route.odb
+$(FLOW_DIR)/final.odb: $(FLOW_STAMPS)/finish.sha1 $(FLOW_DIR)/eco.odb
 	$(FLOW_OPENROAD) flow/finish.tcl > $(FLOW_DIR)/logs/finish.log 2>&1 \
 	  || (tail -30 $(FLOW_DIR)/logs/finish.log; exit 1)
 

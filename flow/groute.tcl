@@ -106,11 +106,16 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/groute_congestion_final.rpt
 
-# Fanout buffers that repair_design adds are sized before their nets have a
-# route, and one buf_1 came to drive 526 fF once routed (3.4 ns of slew).
-# Their nets are repaired once more on their own routes.
+# Case analysis holds scan_en and the scan-mode register, and repair_design
+# leaves constant nets alone, yet their trees must meet the slew limit in
+# every mode (a buf_1 drove 526 fF of the scan_en tree, 3.4 ns). Both are
+# freed for a last repair on the final routes.
 estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_pins *u_test?scan_select*/Q]
 repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_pins *u_test?scan_select*/Q]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/groute_congestion_buffers.rpt

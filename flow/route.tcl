@@ -3,7 +3,7 @@ source [file dirname [info script]]/setup.tcl
 read_db $flow_dir/groute.odb
 set ::clock_tree_built 1
 read_constraints
-source $platform/setRC.tcl
+source [file dirname [info script]]/rc.tcl
 
 # detailed routing
 # The run stops after 30 rounds. One that has not converged by then is read
@@ -23,6 +23,10 @@ while {[check_antennas] > 0 && $round < 3} {
     -output_drc $flow_dir/route_drc.rpt -droute_end_iter 30 -save_guide_updates -verbose 1
   incr round
 }
-check_antennas
 
+source [file dirname [info script]]/trunk.tcl
+check_antennas
 write_db $flow_dir/route.odb
+
+source [file dirname [info script]]/eco.tcl
+write_db $flow_dir/eco.odb

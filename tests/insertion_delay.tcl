@@ -12,7 +12,7 @@ if {[info exists ::env(INSERTION_LIMIT)]} {
 read_db $database
 set ::clock_tree_built 1
 read_constraints
-source $platform/setRC.tcl
+source [file dirname [info script]]/../flow/rc.tcl
 estimate_parasitics -placement
 
 # insertion by clock

@@ -1,0 +1,132 @@
+# repair on the extracted routed wires
+# This OpenROAD cannot route a routed database again once it is read back
+# (DRT-1010 on its own clock wires, and 245,004 markers before it stopped),
+# so the repair runs in the routing session. The corners take the nominal extraction with its capacitance scaled by
+# 1.12 (slow) and 0.88 (fast), as in sign-off. With both timing corners
+# defined, extract_parasitics annotates nothing, so each corner reads its
+# own SPEF back.
+define_process_corner -ext_model_index 0 X
+proc extract_corners {name} {
+  global flow_dir
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  write_spef $flow_dir/$name.spef
+  set file [open $flow_dir/$name.spef]
+  set text [read $file]
+  close $file
+  foreach corner {slow fast} scale {1.12 0.88} {
+    set scaled [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+    if {$scaled eq $text} {
+      error "no C_UNIT line in $flow_dir/$name.spef"
+    }
+    set file [open $flow_dir/${name}_$corner.spef w]
+    puts -nonewline $file $scaled
+    close $file
+    read_spef -corner $corner $flow_dir/${name}_$corner.spef
+  }
+}
+
+proc report_timing_state {title} {
+  puts "$title"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns -max
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# Each round repairs on the wires extracted after the round before, with a
+# setup margin for the reroute of the moved cells, which took 0.25 ns from
+# paths that the repair had left at +0.01 ns. Only new and resized cells may
+# move, so every other cell is locked during legalization.
+proc eco_round {round} {
+  global flow_dir
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set before [$inst getName] [$inst getMaster]
+    }
+  }
+
+  # Case analysis holds scan_en and the scan-mode register, and
+  # repair_design leaves constant nets alone, yet their trees must meet the
+  # slew limit in every mode (a buf_1 drove 526 fF of the scan_en tree,
+  # 3.4 ns). Both are freed while the design is repaired. The slew margin
+  # keeps the macro pins under their limit at the typical corner (0.476 ns
+  # against 0.595 ns at the slow one), which the flow does not load.
+  global_route -start_incremental
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_pins *u_test?scan_select*/Q]
+  repair_design -slew_margin 20 -cap_margin 10
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_pins *u_test?scan_select*/Q]
+  repair_timing -setup -setup_margin 0.2 -repair_tns 100
+  repair_timing -hold -hold_margin 0.05
+  repair_timing -setup -setup_margin 0.2 -repair_tns 100
+
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [$inst getMaster]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  puts "eco round $round: [llength $changed] new or resized cells"
+  if {[llength $changed] == 0} {
+    global_route -end_incremental
+    return 0
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before [$inst getName]]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+  global_connect
+
+  # rerouting
+  # The wires of every net on a new or resized cell are removed and routed
+  # again from fresh guides.
+  set nets [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  puts "eco round $round: [dict size $nets] nets to route again"
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $flow_dir/eco_drc.rpt -droute_end_iter 30 -save_guide_updates -verbose 1
+  set antenna_round 0
+  while {[check_antennas] > 0 && $antenna_round < 3} {
+    repair_antennas sg13g2_antennanp
+    detailed_route -output_drc $flow_dir/eco_drc.rpt -droute_end_iter 30 -save_guide_updates -verbose 1
+    incr antenna_round
+  }
+  return 1
+}
+
+extract_corners route
+report_timing_state "timing on the extracted routed wires"
+foreach round {1 2} {
+  if {![eco_round $round]} {
+    break
+  }
+  extract_corners eco_$round
+  report_timing_state "timing after eco round $round, extracted again"
+}
+
+# The router draws the trunks again on every call, so their stubs are
+# widened after the last one.
+source [file dirname [info script]]/trunk.tcl
+check_antennas
