@@ -354,13 +354,17 @@ of Metal5 over each macro, so that signals keep the rest of that layer.
 
 The ring is joined to every pad on the west and east sides over the pad on
 TopMetal2. Two further kinds of connection are drawn by the flow, because
-pdngen makes neither. Each VDD pad gets a TopMetal2 strap as wide as its own
-TopMetal2 pin (65 um), straight to the outer ring. Each VSS pad of the north
-and south sides gets a TopMetal1 strap from its inner rail, under the VDD ring,
-to the inner ring, with a TopVia2 array where the two meet. That strap is
-narrowed where needed to keep 5 um from the VDD straps that run down to the
-outer ring. The stage stops if any core supply pad is left without a strap of
-its own.
+pdngen makes neither. Each VDD pad gets a TopMetal2 strap from its own
+TopMetal2 pin straight to the outer ring. Each VSS pad of the north and south
+sides gets a TopMetal1 strap from its inner rail, under the VDD ring, to the
+inner ring, with a TopVia2 array where the two meet. Every strap is 20 um wide,
+centred in the room that the straps of the other rail leave, and covers the
+grid straps of its own net that it meets. TopMetal1 and TopMetal2 need slits
+beyond 30 um of width (Slt.c), and no merged shape of a strap reaches that.
+Where a grid strap meets the ring under a pad strap, pdngen has already placed
+a TopVia2 array, so the pad strap's array leaves out every cut that would come
+within the cut spacing (1.06 um) of it. The stage stops if any core supply pad
+is left without a strap of its own.
 
 The widths are set by current density, and the pitches by drop. The limits are
 60% of the technology LEF's DC limits, at 1.25 times the peak workload's
@@ -378,9 +382,9 @@ power, which gives about 95 mA a rail and 16 mA a core pad.
    * - TopMetal1 strap, 6 um
      - about 6 mA (a 100 um band of the core)
      - 54 mA
-   * - VSS pad strap, at least 10 um of TopMetal1
+   * - pad strap, 20 um
      - 16 mA
-     - 90 mA
+     - 180 mA (TopMetal1), 192 mA (TopMetal2)
    * - Metal5 macro strap, 4 um
      - 4.8 mA a macro, fed from about six TopMetal1 straps
      - 4.8 mA
@@ -406,6 +410,106 @@ Routing layers
 Signals are routed on Metal2 to Metal5, with Metal1 left to the cells' own
 pins, and the database records Metal5 as the top routing layer. The grid uses
 Metal5 (over the macros only), TopMetal1 and TopMetal2.
+
+Fill
+----
+
+The GDS stage draws fill after the seal ring. The kit's density rules count
+each layer in windows of 800 um that step by 400 um from the die's lower left
+corner, with a last row and column flush with the upper and right edges, so
+the windows start at 0, 400, 800, 1,200 and 1,514 um on the 2,314 um die.
+Every window must hold at least 25% of Activ and of each of Metal1 to Metal5,
+and the whole die 35% of Activ and 15% of GatPoly. The keep-out takes up to
+22.8% of a window (145,710 um2 of 640,000 um2), so the rest of such a window
+must reach 32.4%, and 36.0% of Activ and 15.4% of GatPoly must lie outside it
+on the whole die.
+
+The filler cells of the rows already carry Activ and GatPoly, so the rows hold
+no room for more. The flow therefore draws Activ and GatPoly fill in tiles of
+5 um in the ring between the core and the pads and in the pad frame between
+the seal ring and the bond pads. A tile holds an Activ block of 4.5 by 3.84 um
+crossed by two GatPoly bars of 1.6 by 4.2 um, which is 69% Activ and 54%
+GatPoly. Tiles keep 1.1 um from every cell outline and 5 um from the seal
+ring. Within 12 um of a bond pad only the GatPoly bars are drawn, because
+Activ keeps 11.2 um from a pad.
+
+Metal1 to Metal4 are filled over the rows by the flow as well. The kit's metal
+fill places whole squares on a fixed grid and finds little room between the
+routes, so it left Metal2 to Metal4 near 12% in the rows. The flow cuts the
+free space of each layer, 0.42 um from its shapes, with a grid of 3 um squares
+at a pitch of 3.6 um and keeps every piece at least 1 um wide, which adds 15%
+to 26% in the rows. The kit's fill then covers Metal5, the two top metals and
+what is left of the lower layers. Fill stays out of the macros, the pads and
+the keep-out.
+
+The table gives the worst windows of the run 006 database before the change
+and of the same database with the new pad straps and this fill after it, as
+the kit's density deck and the same window count report them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Window (lower left, um)
+     - Keep-out share
+     - Needed outside the keep-out
+     - Before
+     - After
+   * - AFil.g2, Activ
+     - 1,514, 400
+     - 22.4%
+     - 32.2%
+     - 22.00%
+     - 27.08%
+   * - AFil.g2, Activ
+     - 1,514, 0
+     - 22.8%
+     - 32.4%
+     - 22.51%
+     - 32.20%
+   * - AFil.g, Activ, whole die
+     - \-
+     - 2.7%
+     - 36.0%
+     - 32.84%
+     - 39.73%
+   * - GFil.g, GatPoly, whole die
+     - \-
+     - 2.7%
+     - 15.4%
+     - 10.88%
+     - 18.05%
+   * - M1Fil.h
+     - 1,200, 400
+     - 22.4%
+     - 32.2%
+     - 21.29%
+     - 35.01%
+   * - M2Fil.h
+     - 800, 400
+     - 3.6%
+     - 25.9%
+     - 15.82%
+     - 35.26%
+   * - M3Fil.h
+     - 1,200, 400
+     - 22.4%
+     - 32.2%
+     - 16.98%
+     - 32.38%
+   * - M4Fil.h
+     - 1,200, 400
+     - 22.4%
+     - 32.2%
+     - 16.00%
+     - 37.71%
+
+Metal2 to Metal4 also failed in windows that hold no part of the keep-out
+(Metal2 16.67% at 800, 800), so the cause there was the fill pattern and not
+the keep-out. After the fill the lowest metal window is Metal2 at 1,200, 400
+with 32.23%. The densest window holds 59.5% of Metal4 against the 75% maximum,
+and the die 54.37% of Metal4 against the 60% maximum. Metal5 is unchanged, and
+its worst window (1,200, 400) holds 25.82%, which is the thinnest margin left.
 
 Scan replacement
 ----------------
@@ -466,7 +570,5 @@ keep-out, and passes only if the check fails there.
 Limitations
 -----------
 
-The pad connections drawn
-by the flow and the straps over the supply pads have not yet been through the
-kit's DRC deck. The drop and current figures above are estimates from the
-planned power.
+The drop and current figures above are estimates from the planned power. The
+measured drop and current density are in the run records and the README.

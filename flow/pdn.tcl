@@ -41,17 +41,27 @@ pdngen -failed_via_report $flow_dir/pdn_failed_vias.rpt
 # pdngen joins the ring to a pad over the pad on TopMetal2, which it cannot do
 # on a VDD pad (its own TopMetal2 pin lies over the rail) nor on the north and
 # south sides at all. Those connections are drawn here. A VDD pad gets a
-# TopMetal2 strap as wide as its TopMetal2 pin, straight to the outer ring.
+# TopMetal2 strap from its TopMetal2 pin straight to the outer ring.
 # A north or south VSS pad gets a TopMetal1 strap from its inner rail, under
 # the VDD ring, to the inner ring. Where a strap crosses its ring on the other
 # top layer, a TopVia2 array joins them.
+#
+# A strap is at most 20 um wide and covers the grid straps of its own net that
+# it meets, so that no merged shape exceeds the 30 um that TopMetal1 and
+# TopMetal2 may have without slits. A core pad carries about 16 mA, a tenth of
+# what such a strap may carry. Where a grid strap meets the ring under a pad
+# strap, pdngen has placed a TopVia2 array of its own, and the pad strap's
+# array leaves out every cut that would come within the cut spacing of it.
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set core [$block getCoreArea]
 set top_via [$tech findVia TopVia2EWNS]
 set via_pitch 1960
 set via_margin 1000
+set via_size 900
+set via_spacing 1060
 set clearance 5000
+set strap_width 20000
 
 proc pad_rect {pad shape} {
   set box [$pad getBBox]
@@ -157,6 +167,37 @@ foreach pad [$block getInsts] {
   if {$high - $low < 10000} {
     error "no room for the [$net getName] strap of [$pad getName]"
   }
+
+  # narrow the strap to its width limit, centred in the room left but over
+  # the grid straps of its own net
+  set keep_low $high
+  set keep_high $low
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [$wire getTechLayer] ne $layer || [$wire getWireShapeType] eq "RING"} {
+        continue
+      }
+      if {[$wire xMax] <= $x0 || [$wire xMin] >= $x1 || [$wire yMax] <= $y0 || [$wire yMin] >= $y1} {
+        continue
+      }
+      set wire_low [expr {$vertical ? [$wire xMin] : [$wire yMin]}]
+      set wire_high [expr {$vertical ? [$wire xMax] : [$wire yMax]}]
+      set keep_low [expr {min($keep_low, max($wire_low, $low))}]
+      set keep_high [expr {max($keep_high, min($wire_high, $high))}]
+    }
+  }
+  if {$high - $low > $strap_width} {
+    set start [expr {($low + $high - $strap_width) / 2}]
+    if {$keep_high > $keep_low} {
+      if {$keep_high - $keep_low > $strap_width} {
+        error "the grid straps under the [$net getName] strap of [$pad getName] span more than its width"
+      }
+      set start [expr {max(min($start, $keep_low), $keep_high - $strap_width)}]
+    }
+    set start [expr {min(max($start, $low), $high - $strap_width)}]
+    set low $start
+    set high [expr {$start + $strap_width}]
+  }
   if {$vertical} {
     set strap [list $low $y0 $high $y1]
   } else {
@@ -175,9 +216,39 @@ foreach pad [$block getInsts] {
     set rows [expr {($y1 - $y0) / $via_pitch + 1}]
     set x_start [expr {($x0 + $x1 - ($columns - 1) * $via_pitch) / 2}]
     set y_start [expr {($y0 + $y1 - ($rows - 1) * $via_pitch) / 2}]
+
+    # TopVia2 arrays that pdngen placed in the crossing
+    set taken {}
+    foreach other_swire [$net getSWires] {
+      foreach wire [$other_swire getWires] {
+        if {![$wire isVia] || [$wire xMax] < $x0 || [$wire xMin] > $x1 || [$wire yMax] < $y0 || [$wire yMin] > $y1} {
+          continue
+        }
+        set via [$wire getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$wire getTechVia]
+        }
+        if {[[$via getTopLayer] getName] eq "TopMetal2"} {
+          lappend taken [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+        }
+      }
+    }
+
+    set reach [expr {$via_size / 2 + $via_spacing}]
     for {set row 0} {$row < $rows} {incr row} {
       for {set column 0} {$column < $columns} {incr column} {
-        odb::dbSBox_create $swire $top_via [expr {$x_start + $column * $via_pitch}] [expr {$y_start + $row * $via_pitch}] STRIPE
+        set x [expr {$x_start + $column * $via_pitch}]
+        set y [expr {$y_start + $row * $via_pitch}]
+        set free 1
+        foreach box $taken {
+          lassign $box bx0 by0 bx1 by1
+          if {$x + $reach > $bx0 && $x - $reach < $bx1 && $y + $reach > $by0 && $y - $reach < $by1} {
+            set free 0
+          }
+        }
+        if {$free} {
+          odb::dbSBox_create $swire $top_via $x $y STRIPE
+        }
       }
     }
   }
