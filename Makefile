@@ -7,6 +7,7 @@ SIGNOFF_CONFIG := signoff/kanpur_sf.toml
 all: place
 
 include flow/flow.mk
+include flow/views.mk
 include tests/four_state/four_state.mk
 include tests/insertion.mk
 include tests/electromigration/electromigration.mk
@@ -24,11 +25,11 @@ ci: bench four-state four-state-case place early floorplan-check floorplan-check
 
 # whole sign-off from a clean checkout: layout to GDS, the command, then the project's own checks
 # the own checks run even when the command fails, and its exit status is kept
-signoff: gds
+signoff: gds views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/kanpur_sf || status=$$?; \
 	$(MAKE) insertion-delay insertion-delay-case scan-shift scan-shift-case four-state four-state-case \
-	  electromigration electromigration-case clock-trunk clock-trunk-case || status=1; \
+	  electromigration electromigration-case clock-trunk clock-trunk-case views-case || status=1; \
 	exit $$status
 
 clean:
