@@ -2,7 +2,7 @@ SHELL := /bin/bash
 THREADS ?= 8
 SIGNOFF_CONFIG := signoff/kanpur_sf.toml
 
-.PHONY: all ci bench early signoff clean
+.PHONY: all ci bench early signoff clean mutant-proofs
 
 all: place
 
@@ -18,6 +18,10 @@ include tests/clock_trunk/clock_trunk.mk
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
+# mutant 92 changes no output: two equivalence proofs, each with a bad case
+mutant-proofs:
+	tclsh tests/mutant_proofs/prove.tcl
+
 early: $(FLOW_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_DIR)/place.odb --out build/signoff/early
 
@@ -29,7 +33,7 @@ signoff: gds views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/kanpur_sf || status=$$?; \
 	$(MAKE) insertion-delay insertion-delay-case scan-shift scan-shift-case four-state four-state-case \
-	  electromigration electromigration-case clock-trunk clock-trunk-case views-case || status=1; \
+	  electromigration electromigration-case clock-trunk clock-trunk-case views-case mutant-proofs || status=1; \
 	exit $$status
 
 clean:

@@ -299,8 +299,14 @@ Sign-off configuration
 ----------------------
 
 ``[[inserted]]`` holds ``scan_en`` and ``test_mode`` at 0 for the equivalence
-checks and the gate-level simulation, and names ``scan_en`` as a port that the
-flow rewires. The ``bus_a`` and ``snp_en`` pads keep their function with
-``test_mode`` low and are compared like the other ports. An ``[[allow]]``
-entry names the four lockup latches (``scan_lockup_0`` to ``scan_lockup_3``)
-for the structure check.
+checks, and names ``scan_en`` as a port that the flow rewires. The ``bus_a``
+and ``snp_en`` pads keep their function with ``test_mode`` low and are compared
+like the other ports. An ``[[allow]]`` entry names the four lockup latches
+(``scan_lockup_0`` to ``scan_lockup_3``) for the structure check.
+
+In the gate-level simulation the testbench drives ``test_mode`` and ``scan_en``
+itself. ``scan_en`` stays low, and the ``test=registers`` run enters scan mode
+once. The ``snp_en`` pads then show the chain ends of the final netlist and
+the tied-low scan outputs of the RTL and the synthesized netlist. The
+testbench does not compare ``snp_en`` while scan mode is on, as the Kanpur-SF
+specification states under Modes, and compares the response pads as usual.

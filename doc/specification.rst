@@ -643,6 +643,17 @@ Modes
      - as ``func``
      - March C- through the BIST ports
 
+Scan mode is on while ``test_mode`` is high and the ``scan_mode`` bit of
+``TEST`` is set (see Test control). In scan mode the ``snp_en[3:0]`` pads
+carry ``scan_out[3:0]``, the last flip-flop of each scan chain, and no snoop
+enables. The chains are stitched in the layout, so their order, and with it
+the value on each pad, is set by the chain list of the Kanpur-SF scan
+document and can change with every layout. The RTL has no chains and ties
+``scan_out`` low. The values of ``snp_en`` in scan mode are therefore not
+specified, and a testbench must not compare them as answers. ``rsp_shd_n``,
+``rsp_mod_n`` and ``rsp_rty_n`` are not switched by scan mode. With
+``test_mode`` low or ``scan_mode`` clear, every pad keeps its function.
+
 Clocks and crossings
 --------------------
 

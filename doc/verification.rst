@@ -252,7 +252,9 @@ about 5 s together.
      - reset values, field masks, status byte, ``PENDING_DEPTH``, counters
        ``0x20`` to ``0x29`` against the model, log order and overflow, ``irq_n``
        against ``irq_enable`` and ``log_clear``, the lost count saturated at
-       65,535, ``soft_reset`` held off and ``snp_en`` low in scan mode
+       65,535, ``soft_reset`` held off in scan mode, the response pads
+       inactive in scan mode, where ``snp_en`` carries the chain ends and is
+       not compared
      - 1.7 ms, 2.1 s
    * - ``test=bist``
      - ``TEST.bist_run`` set during traffic and cleared during March C-,
@@ -430,23 +432,78 @@ reason.
      - 14 of 20
      - 18 of 20
 
-Two mutants survive, both in control logic, and neither changes an output.
+Two mutants of the default draw survive, both in control logic. One is
+proved to change no output, and the other is undecided.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
-     - Why no output changes
-   * - ``sf_spi_shift``: the read data register shifts at every edge of a
+     - Status
+   * - 92, ``sf_spi_shift``: the read data register shifts at every edge of a
        read frame, not only at edges 16 to 47
-     - the frame reset clears the register while ``spi_cs_n`` is high, so it
-       shifts zeros until edge 15 loads it, and nothing launches it after
-       edge 47
-   * - ``sf_lookup``: ``A_REN`` of backup macro 0 held high in write slots
-     - the macro then writes through, which changes ``A_DOUT`` only after the
-       write edge. The slice has registered the read data at that edge, and
-       the next read replaces the word taken at the following edge before
-       any check uses it.
+     - proved to change no output (below)
+   * - 94, ``sf_lookup``: ``A_REN`` of backup macro 0 held high in write slots
+     - undecided. The macro then writes through, so its ``A_DOUT`` differs
+       after a write slot until its next read. No test catches it, and the
+       proof below does not reach it.
+
+``tests/mutant_proofs/prove.tcl`` writes the mutated copy of the RTL and
+proves it with SymbiYosys (``abc pdr``) against the RTL, both starting from
+all-zero states with free inputs. Mutant 92 is proved in two parts:
+
+* The ``spi_sck`` side, ``sf_spi_shift`` with ``sf_test_ctrl`` wired as in
+  ``sf_spi`` and ``sf_core`` (``spi_pair.sv``): ``spi_miso``, the request,
+  its write flag and address and the outputs of ``sf_test_ctrl`` are equal
+  in every cycle, and the request data are equal whenever the write flag is
+  set (``spi_check.sv``).
+* The core side: two copies of ``sf_regs`` whose request data agree whenever
+  the write flag is set have equal outputs in every cycle
+  (``regs_check.sv``). The clock gates are modelled by the cell model of the
+  scan shift simulation, and both clocks are free.
+
+No output of either part follows combinationally from an input that the
+other part drives, so the two parts together show that every output of the
+mutated chip equals the RTL's. Each part has a bad case that must fail: the
+write data register shifting past bit 40 of a write frame, and copies of
+``sf_regs`` that agree only in read requests. ``tclsh
+tests/mutant_proofs/prove.tcl`` runs all four from the project root, writes
+``build/mutant_proofs`` and ends with ``MUTANT PROOFS PASS`` when each case
+gives its expected result.
+
+.. list-table:: Results of ``prove.tcl``, one case at a time on one CPU
+   :header-rows: 1
+
+   * - Case
+     - Expected
+     - Result
+     - Time
+   * - ``spi_92``
+     - pass
+     - pass
+     - 23 s
+   * - ``spi_bad``
+     - fail
+     - fail at step 2
+     - under 1 s
+   * - ``regs_92``
+     - pass
+     - pass
+     - 257 s
+   * - ``regs_bad``
+     - fail
+     - fail at step 5
+     - 5 s
+
+Mutant 94 was tried in the same way on ``sf_core`` with the macros reduced
+to their read register, which returns a free word on each read, the same in
+both designs, and with every macro input compared. The clock domains other
+than ``core_clk`` were cut out, with their inputs compared and their outputs
+shared. ``abc pdr`` did not finish in 40 minutes, and k-induction to depth 8
+fails on unreachable states in which the BIST runs while a lookup is in the
+pipeline. With the bus receiver cut out the proof also admits tenures during
+the BIST, which the real receiver holds off once the core is closed and
+drained. The mutant stays a survivor, and the bars are met without it.
 
 Three mutants change the pins only in cases that random traffic does not
 reach, and two directed cases of the recovery run catch them.
@@ -498,4 +555,7 @@ Not covered
   state code.
 * Retry for a full tenure FIFO is not driven.
 * Scan shift is not driven by this bench. Scan mode is entered once, with the
-  chains idle, to check the output multiplexers and the ``soft_reset`` lock.
+  chains idle, to check the ``soft_reset`` lock and the response pads. The
+  chain ends that scan mode puts on the ``snp_en`` pads depend on the layout,
+  so the bench does not compare them, and the scan shift simulation of the
+  Kanpur-SF scan document checks them instead.
