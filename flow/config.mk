@@ -12,6 +12,10 @@ export NUM_CORES ?= 8
 # sources
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 export SYNTH_HDL_FRONTEND = slang
+# Arrays stay registers. As inferred memories, synthesis widened the
+# conflict history of the bus receiver to 2 words of 108 bits, and its
+# registers lost the names that pair them with the RTL's.
+export SYNTH_SLANG_ARGS = --no-implicit-memories
 FLOW_SDC ?= $(PROJECT_ROOT)/constraints/kanpur_sf_func.sdc
 export SDC_FILE = $(abspath $(FLOW_SDC))
 
