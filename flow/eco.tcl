@@ -1,15 +1,20 @@
 # repair on the extracted routed wires
 # This OpenROAD cannot route a routed database again once it is read back
 # (DRT-1010 on its own clock wires, and 245,004 markers before it stopped),
-# so the repair runs in the routing session. The corners take the nominal extraction with its capacitance scaled by
-# 1.12 (slow) and 0.88 (fast), as in sign-off. With both timing corners
-# defined, extract_parasitics annotates nothing, so each corner reads its
-# own SPEF back.
-define_process_corner -ext_model_index 0 X
+# so the repair runs in the routing session. The corners take the nominal
+# extraction with its capacitance scaled by 1.12 (slow) and 0.88 (fast), as
+# in sign-off. Extraction drops the router's patch shapes from the database
+# that it reads (all 70,181 in run 007), so it runs on a copy in a session
+# of its own, and each corner reads the SPEF back.
+set ::flow_scripts [file dirname [info script]]
 proc extract_corners {name} {
   global flow_dir
-  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-  write_spef $flow_dir/$name.spef
+  write_db $flow_dir/${name}_extract.odb
+  set ::env(EXTRACT_DB) $flow_dir/${name}_extract.odb
+  set ::env(EXTRACT_SPEF) $flow_dir/$name.spef
+  exec openroad -exit -no_init -threads $::env(FLOW_THREADS) $::flow_scripts/extract.tcl \
+    > $flow_dir/logs/extract_$name.log 2>@1
+  file delete $flow_dir/${name}_extract.odb
   set file [open $flow_dir/$name.spef]
   set text [read $file]
   close $file
@@ -53,6 +58,10 @@ proc eco_round {round} {
   # 3.4 ns). Both are freed while the design is repaired. The slew margin
   # keeps the macro pins under their limit at the typical corner (0.476 ns
   # against 0.595 ns at the slow one), which the flow does not load.
+  # A resized register has its clock net routed again from fresh guides,
+  # which left one leaf pin at 223 ps of clock slew (typical) in run 007, so
+  # registers keep their size.
+  set_dont_touch [all_registers]
   global_route -start_incremental
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_pins *u_test?scan_select*/Q]
