@@ -1,6 +1,7 @@
 SHELL := /bin/bash
 THREADS ?= 8
 SIGNOFF_CONFIG := signoff/kanpur_sf.toml
+SIGNOFF_FLAGS ?=
 
 .PHONY: all ci bench early signoff clean mutant-proofs
 
@@ -31,7 +32,7 @@ ci: bench four-state four-state-case place early floorplan-check floorplan-check
 # the own checks run even when the command fails, and its exit status is kept
 signoff: gds views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/kanpur_sf || status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/kanpur_sf || status=$$?; \
 	$(MAKE) insertion-delay insertion-delay-case scan-shift scan-shift-case four-state four-state-case \
 	  electromigration electromigration-case clock-trunk clock-trunk-case views-case mutant-proofs || status=1; \
 	exit $$status

@@ -58,10 +58,6 @@ proc eco_round {round} {
   # 3.4 ns). Both are freed while the design is repaired. The slew margin
   # keeps the macro pins under their limit at the typical corner (0.476 ns
   # against 0.595 ns at the slow one), which the flow does not load.
-  # A resized register has its clock net routed again from fresh guides,
-  # which left one leaf pin at 223 ps of clock slew (typical) in run 007, so
-  # registers keep their size.
-  set_dont_touch [all_registers]
   global_route -start_incremental
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_pins *u_test?scan_select*/Q]
