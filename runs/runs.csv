@@ -11,3 +11,6 @@ run,commit or state,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count
 005-routing Metal2 derated at global route,c22c489,global route,-0.18,-0.47,0.09,0,,2331729,
 005-routing trunk Via1 rules,7a27166,sign-off (SIGNOFF OPEN),-3.05,,0.055,0,0,2331729,59.9%
 006-wells-and-antennas,d6f3536 with the 2 um gaps and the antenna rounds,sign-off (SIGNOFF OPEN),-3.68,,0.043,0,1,2331729,60.0%
+007-wire-capacitance global route,33f0fe8 without the last slew repair,global route,0.23,0.00,0.10,0,,2331729,
+007-wire-capacitance routed and extracted,33f0fe8 without the last slew repair,detailed route (own extraction),-0.39,-1.18,0.07,0,1,2331729,
+008-repair-on-extracted-wires,f2052ad with one repair round and no setup margin,sign-off (SIGNOFF FAIL: own configuration without pending),-0.23,-0.61,0.072,0,38290,2331729,60.1%
