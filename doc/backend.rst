@@ -31,13 +31,15 @@ Stages
      - ``groute.odb``, ``groute_congestion.rpt``
      - 5.5 minutes
    * - ``route``
-     - ``flow/route.tcl``
+     - ``flow/route.tcl``, ``flow/eco.tcl``, ``flow/extract.tcl``,
+       ``flow/trunk.tcl``
      - ``groute.odb``
-     - ``route.odb``, ``route_drc.rpt``
-     - 20.6 minutes for 30 rounds
+     - ``route.odb``, ``eco.odb``, ``route_drc.rpt``, ``eco_drc.rpt``,
+       ``route.spef``, ``eco_1.spef``
+     - 98.6 minutes in run 009: routing and antenna rounds about 50, two repair rounds about 45
    * - ``finish``
      - ``flow/finish.tcl``
-     - ``route.odb``
+     - ``eco.odb``
      - ``final.odb``, ``final.def``, ``final_lvs.v``, ``final.v``
      - 0.1 minutes
    * - ``gds``
@@ -189,6 +191,14 @@ The tree's own root rule is not used, because ``repair_timing`` after the
 tree stops with ODB-0445 on it. The trunks get their rule after timing repair
 instead.
 
+The detailed router tapers every wire of a non-default rule to the default
+width close to each pin it reaches (0.3 to 2 um). ``flow/trunk.tcl`` redraws
+those stubs after the last routing call, at the rule's width where the
+spacing to every shape of another net allows it, centred or shifted by
+0.1 um, and exchanges a two-cut via that breaks spacing for another two-cut
+via that fits. A stub that does not fit stays narrow and is reported, and the
+clock-trunk check then fails on it.
+
 The registers of ``rdy`` and ``irq_n`` are clocked from the first buffer
 level, on the output of the least loaded root buffer of ``core_clk``
 (``core_core_clk_regs``), about 1.6 ns ahead of the other registers. The
@@ -223,18 +233,49 @@ macro output drives. Each buffer on a macro address or data net then drives
 eight macro pins and eight diodes, so ``repair_design`` runs again with the
 diodes in place, before global routing.
 
+Every stage that estimates wires reads ``flow/rc.tcl``, which holds
+resistance and capacitance per layer for the slow and fast corners, fitted to
+the chip's own extraction (``flow/rc_fit.py``, from the routed wires of run
+006). The platform's values gave the long nets over the macro column about
+half their extracted capacitance (0.086 against 0.263 fF/um on Metal5), so
+that global route read -0.28 ns where sign-off read -3.68 ns (run 007).
+
 After global routing, design and timing are repaired again on the
-global-route parasitics, and the moved cells are routed again incrementally.
-Nets that leave the macro column detour round the macros. The write data of
-the backup macros, whose sources sit in the northern channels, came out at
-twice their placement estimate (2.9 ns of slew at the pin). Then
-``repair_antennas`` runs with a ratio margin of 30%. A global route that keeps
-overflow, in the first pass or in either incremental pass, is still timed and
-written, as ``groute_congested.odb``, and the stage then fails.
+global-route parasitics, and the moved cells are routed again incrementally:
+slew and capacitance to margins of 20% and 10%, setup to a margin of 0.3 ns
+and hold to 0.1 ns, then slew and capacitance once more. The margin on slew
+keeps the macro pins under their limit at the typical corner (0.476 ns, the
+slow corner's being 0.595 ns), which the flow does not load. Case analysis
+holds ``scan_en`` and the scan-mode register, and ``repair_design`` leaves
+such constant nets alone, yet their trees must meet the slew limit in every
+mode. Both are freed for the last repair. Then ``repair_antennas`` runs with
+a ratio margin of 30%. A global route that keeps overflow, in the first pass
+or in any incremental pass, is still timed and written, as
+``groute_congested.odb``, and the stage then fails.
 
 Detailed routing is started only when global routing shows no overflow and
 its timing is within reach of the target. It stops after 30 rounds, so that a
 run that does not converge ends with its report instead of running on.
+
+Repair on extracted wires
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the antenna rounds the routing session writes ``route.odb`` and goes on
+with ``flow/eco.tcl``. A routed database that is read back cannot be routed
+again by this OpenROAD version (DRT-1010 on its own clock wires), so the
+repair runs in the same session. Each round extracts the wires with OpenRCX
+and the kit's rules, in a separate session on a copy (``flow/extract.tcl``),
+because extraction drops the router's patch shapes from the database that it
+reads. The slow and fast corners read the nominal SPEF with its capacitance
+scaled by 1.12 and 0.88. The round then repairs slew and capacitance, setup
+to a margin of 0.2 ns, and hold at the fast corner to 0.05 ns. Only
+new and resized cells may move in legalization. The nets on them lose their
+wires and are routed again from fresh guides, followed by up to three antenna
+rounds. At most two rounds run, and a round that changes nothing ends the
+repair. The session writes ``eco.odb``, which the finishing stage reads.
+
+The flow's timing on its own extraction equals sign-off's: on run 006 both
+read -3.68 ns of setup slack and -446.93 ns of TNS.
 
 Finishing
 ---------
@@ -344,19 +385,20 @@ run took 27 minutes, most of it in DRC.
 Limitations
 -----------
 
-* Setup misses by 3.68 ns at the slow corner on the nets that cross the macro
-  column, above all the error-injection path into the write data of the
-  backup macros. Global routing estimates these nets far below the few
-  hundred fF that sign-off extracts, so the repair at global route does not
-  see them. No stage repairs on extracted wires yet. A repair on the routed
-  database, with every wire routed again afresh, took the flow's own view
-  only from -2.17 to -2.87 ns WNS (TNS -74.4 to -26.3 ns), and is not part of
-  the flow (run 005).
-* The same nets leave 234 slew and 52 capacitance misses, and the macro
-  address pins exceed the macros' slew limit at the typical and fast corners.
-* DRC: the fill density in the 800 um windows that hold the keep-out is under
-  the minimum, the pad connections lack slits on TopMetal1 and TopMetal2 and
-  break the TopVia2 rules, and the bus_clk trunk leaves one Metal1 spacing
-  marker at the output pin of the clock mux.
-* The router narrows the clock trunks to 0.2 um over the last 0.29 to 1.92 um
-  before six pins.
+* The repair on extracted wires makes the clean-clone run 009 worse, not
+  better. Its routed wires extracted at +0.05 ns of setup and +0.06 ns of
+  hold with one slew miss of 0.02 ns at a macro pin. The first round then
+  inserted 64 buffers sized on wire-load models, since nets that the repair
+  creates carry no parasitics in a session that reads SPEF (EST-0027), and
+  once routed one ``buf_1`` drove 494 fF at 3.1 ns of slew. The rounds ended
+  at -2.65 ns (TNS -12.01 ns), on the BIST compare path into
+  ``gen_bank[3].u_bank/bist_fail``. New nets need an estimate of their own
+  before the repair can be trusted.
+* A register resized by the repair has its clock net routed again (one clock
+  pin at 223 ps against 150 ps at typical in run 008).
+* The trunk step cannot widen a stub beside a signal wire that the router
+  placed at minimum spacing to the tapered stub (one stub in run 009, four in
+  run 008).
+* The figures of run 006 in the results table above are the last whole
+  sign-off with its own record; those of runs 008 and 009 are in their run
+  records.

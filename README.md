@@ -8,41 +8,49 @@ processors that may hold the line. The chip, `kanpur_sf`, is one flat level in
 IHP SG13G2 with an 80-pad ring, ten single-port SRAM macros and about 29,000
 standard cells, clocked at 133 MHz in the core and 50 MHz on the bus.
 
-![placed layout](runs/layout.png)
+![routed layout](runs/layout.png)
 
 The design is not signed off. The RTL is frozen at 6562989. The flow runs
-from RTL to a sealed, filled GDS, and the whole sign-off run (run 006) ends
-SIGNOFF OPEN with 23 checks passed: equivalence, LVS, antennas, crossings,
-clocks, IR drop, the grid, power, the bench, coverage and mutants among them.
-Open are routed setup and the electrical limits on nets that cross the macro
-column, DRC (fill density in the windows that hold the keep-out, slits and
-TopVia2 arrays of the pad connections, one Metal1 spacing at the clock mux,
-which is also the one routing marker), one gate-level run and the register
-comparison with the RTL. Every open item stands in `signoff/pending` with
-its figure.
+from RTL to a sealed, filled GDS and the hand-off views. Run 008 brought
+setup from -3.68 ns (run 006) to -0.23 ns on 5 endpoints, after the wire
+capacitance of global routing was fitted to the chip's own extraction
+(runs/007). Its sign-off passed equivalence, LVS, antennas, crossings, IR
+drop, the grid, power, the bench, gate-level simulation, coverage, mutants
+and fill density, and failed setup, electrical, clock slew, routing, DRC and
+the register comparison, each with its cause and fix in runs/008. The
+clean-clone `make signoff` of run 009 (bf40b59) is recorded in runs/009 as
+far as it went: its routed wires extract at +0.05 ns of setup and +0.06 ns
+of hold before the repair on extracted wires, and that repair left them at
+-2.65 ns. Every open item stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
+The figures come from the sign-off run of run 008 (own configuration, at
+f2052ad with one repair round) unless the row names another run.
+
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| snoops answered without retry per bus clock, peak workload | at least 1.0 | 1.0 | bench `+test=workload`, run 006 |
-| testbench | all runs pass, under 40 s | 8 of 8 pass, 5.3 s of simulation | signoff bench, run 006 |
+| snoops answered without retry per bus clock, peak workload | at least 1.0 | 1.0 | bench `+test=workload`, run 008 |
+| testbench | all runs pass, under 40 s | 13 of 13 pass, 4.2 s of simulation | signoff bench, run 008 |
 | CI | about 20 minutes | 365 s in a clean clone with an empty HOME, 8 threads | `.ci/run`, 4d6734d |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 30 of 30, 18 of 20 (survivors 92 and 94 change no output) | signoff mutants, run 006 |
-| coverage | 90% of lines and branches | 98.3% lines, 97.4% branches | signoff coverage, run 006 |
-| standard cells | about 32,000 | 29,050 logic cells, 41,197 placed with buffers, ties, diodes and fill | signoff size, run 006 |
-| core and die | square core at 53%, die about 2,320 um | core 1,526.88 x 1,527.12 um, die 2,314 x 2,314 um (5,354,596 um2), 54.2% placed | run 006 |
-| routed setup, slow corner, func and bist | 0 or better | -3.68 ns (442 of 12,420 endpoints) | signoff slack, run 006 |
-| routed hold, every mode and corner | 0 or better | +0.043 ns | signoff slack, run 006 |
-| mean clock arrival, slow corner | bus_clk at most 3.5 ns | core_clk 2.54 ns, bus_clk 1.94 ns (fast corner 1.12 and 0.80 ns) | signoff clocks, run 006 |
-| detailed routing | no violation | 1 Metal1 spacing marker at the clock mux | signoff routing, run 006 |
-| antennas | no violation | none | signoff antenna, run 006 |
-| static IR drop at the workload power | 1.6% (2% at 1.25 times) | 0.61% (7.3 mV) | signoff ir, run 006 |
-| supply electromigration at 1.25 times the workload power | under 60% of the LEF DC limit | 54.6% of the limit, Metal1 rail | `make electromigration`, run 006 |
-| clock trunks, pad to first buffer level | twice minimum width, doubled vias | every via two-cut; 6 pin stubs narrowed to 0.2 um | `make clock-trunk`, run 006 |
-| scan shift through every chain, final netlist | passes | 256 bits through each of four chains of 1,397 and 1,398 flip-flops | `make scan-shift`, run 006 |
-| power, workload | none | 76.2 mW | signoff power, run 006 |
-| DRC, LVS | clean | LVS clean; 138 DRC markers | signoff drc and lvs, run 006 |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 30 of 30, 18 of 20; survivor 92 proved to change no output, 94 undecided | signoff mutants, run 008, and `make mutant-proofs` at c2aced8 |
+| coverage | 90% of lines and branches | 98.3% lines, 97.4% branches | signoff coverage, run 008 |
+| standard cells | about 32,000 | 29,050 logic cells, 41,394 placed with buffers, ties, diodes and fill | signoff size, run 008 |
+| core and die | square core at 53%, die at most 5,354,596 um2 | core 1,526.88 x 1,527.12 um, die 2,314 x 2,314 um (5,354,596 um2), 60.1% at sign-off | signoff goals, run 008 |
+| setup, every mode, slow and fast corners | 0 or better | -0.23 ns at the slow corner in func and bist (5 of 12,420 endpoints); shift +1.11 ns | signoff slack, run 008 |
+| hold, every mode and corner | 0 or better | +0.072 ns (fast corner) | signoff slack, run 008 |
+| slew, capacitance and fanout | no miss but the output pads into the board load | 3 slew and 5 capacitance misses at the slow corner (224 and 52 in run 006) | signoff electrical, run 008 |
+| mean clock arrival, slow corner | bus_clk at most 3.5 ns | core_clk 2.52 ns, bus_clk 1.91 ns; one clock pin at 223 ps against 150 ps at typical | signoff clocks, run 008 |
+| detailed routing | no violation | 9,295 markers, nearly all Min Area from patches that the in-flow extraction dropped (fixed at ee967f6); 0 after detailed routing in run 009 | signoff routing, run 008; route log, run 009 |
+| antennas | no violation | none | signoff antenna, run 008 |
+| static IR drop at the workload power | 1.6% (2% at 1.25 times) | VSS 0.61% (7.4 mV), VDD 0.43% (5.2 mV) | signoff ir, run 008 |
+| supply electromigration at 1.25 times the workload power | under 60% of the LEF DC limit | 54.9% of the limit, Metal1 rail, with the 20 um pad straps on the run 006 database | `make electromigration`, pad strap trial on run 006 |
+| clock trunks, pad to first buffer level | twice minimum width, doubled vias | every via two-cut; 8 to 10 stubs widened after routing, 4 (run 008) and 1 (run 009) left at 0.2 um beside signal wires | route logs, runs 008 and 009 |
+| scan shift through every chain, final netlist | passes | 256 bits through each of four chains | `make scan-shift`, run 006 |
+| power, workload | none | 76.4 mW | signoff power, run 008 |
+| DRC, LVS | clean, no waiver | LVS clean; density clean; M1.b 1, Min Area from the dropped patches, and the old pad straps' Slt.c 8 and TopVia2 105 (the new straps and fill gave 1 marker, the M1.b, on the run 006 database) | signoff drc and lvs, run 008 |
+| register next states against the RTL | all pair and agree | 40 of 5,707 differ in run 008 (memory inference renamed them); with arrays kept as registers (9dd8aa2) the check pairs them on the synthesized netlist | signoff rtl, run 008 |
+| gate-level bench, every netlist | passes | 16 of 16 pass, March C- on all ten macros on the final netlist among them | signoff gatesim, run 008 |
 | Murphi models | each under five minutes | 168 s, 51 s and 62 s, no error | `make model`, c17fa21 |
 
 ## Documents
@@ -55,8 +63,10 @@ its figure.
 - `doc/models.rst`: the Murphi models.
 - `doc/verification.rst`: the test plan.
 - `doc/constraints.rst`, `doc/floorplan.rst`, `doc/scan.rst`,
-  `doc/backend.rst`: constraints by mode, floorplan and power grid, scan
-  chains, clock trees and routing.
+  `doc/backend.rst`: constraints by mode, floorplan, power grid and fill,
+  scan chains, clock trees, routing and the repair on extracted wires.
+- `doc/integration.rst` and `doc/pinout.csv`: the hand-off views and what an
+  integrator needs; the pad list is generated by `flow/pinout.tcl`.
 - `runs/`: the table of runs and a record of each deciding run.
 
 ## Tools
@@ -79,9 +89,12 @@ flow through global placement (which stops on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply),
 `signoff run --early` on the placed database, and the floorplan check with its
 bad-input case. Other targets: `make synth`, `floorplan`, `scan`, `pdn`,
-`place`, `chains`, `cts`, `groute`, `route`, `finish`, `gds`, `pictures`,
-`bench`, `early`, `scan-shift`, `model`, and `make signoff`, which builds the
-GDS and runs the whole sign-off and the project's own checks.
+`place`, `chains`, `cts`, `groute`, `route` (which also writes `eco.odb`,
+the repair on extracted wires), `finish`, `gds`, `views`, `views-case`,
+`pinout`, `pictures`, `bench`, `early`, `scan-shift`, `mutant-proofs`,
+`model`, and `make signoff`, which builds the GDS and the views and runs the
+whole sign-off and the project's own checks (`make signoff
+SIGNOFF_FLAGS=--record` also records the figures in `runs/signoff.csv`).
 
 The project's own checks stand in where `signoff` does not measure, each
 with a bad input that must fail: the floorplan check
@@ -90,8 +103,10 @@ with a bad input that must fail: the floorplan check
 output is unknown after reset (`tests/four_state/`) the `bus_clk`
 insertion-delay check (`tests/insertion_delay.tcl`), the supply
 electromigration check on the sign-off IR run's branch currents
-(`tests/electromigration/`) and the clock-trunk check on the final database
-(`tests/clock_trunk/`). `make signoff` runs the whole flow, the command and
+(`tests/electromigration/`), the clock-trunk check on the final database
+(`tests/clock_trunk/`), the read-back of every hand-off view
+(`flow/views.mk`) and the equivalence proofs of mutant 92
+(`tests/mutant_proofs/`). `make signoff` runs the whole flow, the command and
 these checks.
 
 `build/` may be a link to a folder elsewhere; stages rerun when the content
