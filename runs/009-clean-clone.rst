@@ -1,0 +1,58 @@
+009: Clean-clone run
+====================
+
+``make gds views`` and then ``make signoff SIGNOFF_FLAGS=--record`` ran at
+bf40b59 in a fresh clone with an empty build folder, at 8 threads pinned to
+CPUs 7 to 14. It is the first run with arrays kept as registers in
+synthesis, the 20 um pad straps, the new fill, the trunk step and two rounds
+of repair on extracted wires. An earlier clone at ee967f6 stopped in the
+repair with RSZ-3006, because ``set_dont_touch [all_registers]`` took in the
+SRAM macros; up to that point the two runs were identical (global route
++0.20 ns, hold +0.10 ns in both).
+
+Stage times: synthesis and floorplan to chains about 3 minutes, tree
+0.8 minutes, global route 7.0, detailed routing with its antenna rounds,
+the trunk step and the two repair rounds 98.6, finish 0.1, GDS 2.0.
+
+Detailed routing ended with 0 markers, and the trunk step widened 10 stubs
+and left one beside a signal wire. On its own extraction the routed
+database read::
+
+  timing on the extracted routed wires
+  worst slack max 0.05
+  worst slack min 0.06
+  tns max 0.00
+
+with one slew miss (0.62 ns against 0.60 ns at a macro data pin). The repair
+rounds then made it worse::
+
+  timing after eco round 1, extracted again
+  worst slack max -2.61
+  tns max -27.36
+  timing after eco round 2, extracted again
+  worst slack max -2.65
+  tns max -12.01
+
+The first round inserted 64 buffers for slew, capacitance and fanout. Nets
+that the repair creates carry no parasitics in a session that reads SPEF,
+and the resizer fell back on wire-load models (EST-0027), so it sized those
+buffers for no wire. Once routed, ``u_core/u_lookup/wire13521`` (a
+``buf_1``) drove 494 fF at 3.1 ns of slew on the BIST compare path::
+
+  4    0.494    3.117    2.268    7.338 ^ u_core/u_lookup/wire13521/X (sg13g2_buf_1)
+  ...
+                                  -2.652   slack (VIOLATED)
+
+The repair is therefore not fit to run as it stands: new nets need an
+estimate of their own (for instance a global route of the changed nets and
+``estimate_parasitics -global_routing`` for them alone) before its buffers
+can be trusted. The database before the repair (``route.odb``) is the best
+routed database of this run.
+
+Sign-off (first results, ``make signoff`` at bf40b59 in the clone): rtl and
+gatesim pass, and fail only because their pending rows were stale; clocks,
+LVS, antennas, IR drop, equivalence, crossings, bench, coverage and mutants
+pass. Setup misses by 2.65 ns on 14 endpoints in func and bist, with 12
+slew and 4 capacitance misses on the repair's own buffers, and the routing
+check finds one Metal2 spacing marker on the ``core_clk`` trunk at
+(1194.26, 1112.89), beside the stub that the trunk step left narrow.
