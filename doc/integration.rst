@@ -6,8 +6,9 @@ Kanpur-SF is delivered as one flat, sealed and filled layout of ``kanpur_sf``,
 southeast corner of the core for the total-dose monitor that is added at
 assembly. These notes give what a board, package or assembly needs beyond the
 Kanpur-SF specification, interface and floorplan documents. The figures come
-from the final database of run 006 (``build/flow/final.odb``) and from the
-views written from it.
+from the final database of the clean-clone run 009 (``build/flow/final.odb``)
+and from the views written from it, unless a table names another run. That
+database is not signed off (see Limitations).
 
 Views
 -----
@@ -123,7 +124,7 @@ any of them passes.
    * - View
      - Reader
      - Checked
-     - Result on run 006
+     - Result on run 009
      - Spoiled copy, which fails
    * - ``kanpur_sf.gds``
      - KLayout
@@ -133,18 +134,18 @@ any of them passes.
    * - ``kanpur_sf.cdl``
      - KLayout SPICE reader
      - circuit ``kanpur_sf`` with nets VDD, VSS, IOVDD and IOVSS
-     - 64 pins, 114,968 instances
+     - 64 pins, 115,005 instances
      - top circuit renamed
    * - ``kanpur_sf.v``
      - OpenROAD, with the cell LEFs and the slow Liberty
      - links as ``kanpur_sf``
-     - 41,531 instances, 38,371 nets, 60 ports
+     - 42,179 instances, 38,942 nets, 60 ports
      - one buffer given an unknown cell
    * - ``kanpur_sf_pwr.v``
      - OpenROAD, as above
      - links, and every supply pin that a cell's LEF declares is on one of
        the four supply nets
-     - 64 ports, supply pins of all 41,531 instances connected
+     - 64 ports, supply pins of all 42,179 instances connected
      - one ``VDD`` pin left open
    * - ``kanpur_sf.lef``
      - OpenROAD, with the technology LEF
@@ -160,7 +161,7 @@ any of them passes.
    * - ``kanpur_sf_slow.spef``, ``kanpur_sf_fast.spef``
      - OpenSTA, on ``kanpur_sf.v``
      - every driver with a load annotated
-     - 636 drivers without wires, all pad nets (joined by abutment) or
+     - 656 drivers without wires, all pad nets (joined by abutment) or
        without a load
      - every 50th net removed
    * - ``kanpur_sf_func.sdc``, ``kanpur_sf_shift.sdc``,
@@ -377,24 +378,24 @@ through the abutted I/O cells, fillers and corner cells of the pad ring.
    * - Figure
      - Limit or plan
      - Result
-   * - core power at 1.25 times the peak workload
-     - about 114 mW, 95 mA a rail (estimate)
-     - TO-BE-FILLED from the sign-off run
-   * - static IR drop, VDD
-     - 2% (24 mV)
-     - TO-BE-FILLED from the sign-off run
-   * - static IR drop, VSS
-     - 2% (24 mV)
-     - TO-BE-FILLED from the sign-off run
-   * - current in the worst core supply pad
+   * - core power at the workload
+     - about 91 mW, 76 mA a rail (estimate)
+     - 77.1 mW (run 009)
+   * - static IR drop, VDD, at the workload
+     - 1.6% (19 mV)
+     - 0.43% (5.2 mV) at (1312.76, 1130.67) (run 009)
+   * - static IR drop, VSS, at the workload
+     - 1.6% (19 mV)
+     - 0.64% (7.7 mV) at (684.24, 1731.24) (run 009)
+   * - current in a core supply pad, 20 um strap
      - 16 mA (estimate)
-     - TO-BE-FILLED from the sign-off run
-   * - highest current density, grid segment
+     - 13 to 16 mA at 1.25 times the workload, against 180 mA allowed
+   * - highest current density, grid segment, 1.25 times the workload
      - 60% of the technology LEF's DC limit
-     - TO-BE-FILLED from the electromigration check
-   * - highest current density, via
+     - 54.9%, Metal1 rail (20 um pad straps on the run 006 database)
+   * - highest current density, via, 1.25 times the workload
      - 60% of the technology LEF's DC limit
-     - TO-BE-FILLED from the electromigration check
+     - 11.4%, TopVia2 (same run)
 
 Board loads and timing at the pins
 ----------------------------------
@@ -544,5 +545,8 @@ Limitations
 * The LVS netlist has been read back by KLayout's netlist reader only. It has
   not been compared with the GDS by the kit's LVS deck, and sign-off's LVS
   compares the GDS with the database instead.
-* The IR drop and electromigration figures are still to be filled in from
-  the sign-off run.
+* The electromigration figures come from the run 006 database with the
+  20 um pad straps, not yet from run 009.
+* Run 009 misses setup by 2.65 ns and has 16 electrical misses and two
+  Metal2 spacing markers on the core_clk trunk (see the README and
+  ``signoff/pending``).

@@ -11,46 +11,46 @@ standard cells, clocked at 133 MHz in the core and 50 MHz on the bus.
 ![routed layout](runs/layout.png)
 
 The design is not signed off. The RTL is frozen at 6562989. The flow runs
-from RTL to a sealed, filled GDS and the hand-off views. Run 008 brought
-setup from -3.68 ns (run 006) to -0.23 ns on 5 endpoints, after the wire
-capacitance of global routing was fitted to the chip's own extraction
-(runs/007). Its sign-off passed equivalence, LVS, antennas, crossings, IR
-drop, the grid, power, the bench, gate-level simulation, coverage, mutants
-and fill density, and failed setup, electrical, clock slew, routing, DRC and
-the register comparison, each with its cause and fix in runs/008. The
-clean-clone `make signoff` of run 009 (bf40b59) is recorded in runs/009 as
-far as it went: its routed wires extract at +0.05 ns of setup and +0.06 ns
-of hold before the repair on extracted wires, and that repair left them at
--2.65 ns. Every open item stands in `signoff/pending` with its figure.
+from RTL to a sealed, filled GDS and the hand-off views. The clean-clone
+`make signoff` of run 009 (bf40b59, empty build folder, 8 threads) ended
+SIGNOFF FAIL only through two stale pending rows (gatesim and rtl, which now
+pass). 22 checks passed, among them equivalence, LVS, antennas, crossings,
+clocks, IR drop, the grid, power, the bench, gate-level simulation, the
+register comparison, coverage and mutants. DRC is clean but for two Metal2
+spacing markers on the core_clk trunk, where the trunk step widened a stub,
+which is also the one routing marker. Setup misses by 2.65 ns: the routed
+wires extract at +0.05 ns, and the repair on extracted wires then sized its
+new buffers without wires (runs/009). Every open item stands in
+`signoff/pending` with its figure.
 
 ## Targets and results
 
-The figures come from the sign-off run of run 008 (own configuration, at
-f2052ad with one repair round) unless the row names another run.
+The figures come from the sign-off of run 009 (bf40b59) unless the row
+names another run; run 008 is the run before it with one repair round.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| snoops answered without retry per bus clock, peak workload | at least 1.0 | 1.0 | bench `+test=workload`, run 008 |
-| testbench | all runs pass, under 40 s | 13 of 13 pass, 4.2 s of simulation | signoff bench, run 008 |
+| snoops answered without retry per bus clock, peak workload | at least 1.0 | 1.0 | bench `+test=workload`, run 009 |
+| testbench | all runs pass, under 40 s | 13 of 13 pass, 4.2 s of simulation | signoff bench, run 009 |
 | CI | about 20 minutes | 365 s in a clean clone with an empty HOME, 8 threads | `.ci/run`, 4d6734d |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 30 of 30, 18 of 20; survivor 92 proved to change no output, 94 undecided | signoff mutants, run 008, and `make mutant-proofs` at c2aced8 |
-| coverage | 90% of lines and branches | 98.3% lines, 97.4% branches | signoff coverage, run 008 |
-| standard cells | about 32,000 | 29,050 logic cells, 41,394 placed with buffers, ties, diodes and fill | signoff size, run 008 |
-| core and die | square core at 53%, die at most 5,354,596 um2 | core 1,526.88 x 1,527.12 um, die 2,314 x 2,314 um (5,354,596 um2), 60.1% at sign-off | signoff goals, run 008 |
-| setup, every mode, slow and fast corners | 0 or better | -0.23 ns at the slow corner in func and bist (5 of 12,420 endpoints); shift +1.11 ns | signoff slack, run 008 |
-| hold, every mode and corner | 0 or better | +0.072 ns (fast corner) | signoff slack, run 008 |
-| slew, capacitance and fanout | no miss but the output pads into the board load | 3 slew and 5 capacitance misses at the slow corner (224 and 52 in run 006) | signoff electrical, run 008 |
-| mean clock arrival, slow corner | bus_clk at most 3.5 ns | core_clk 2.52 ns, bus_clk 1.91 ns; one clock pin at 223 ps against 150 ps at typical | signoff clocks, run 008 |
-| detailed routing | no violation | 9,295 markers, nearly all Min Area from patches that the in-flow extraction dropped (fixed at ee967f6); 0 after detailed routing in run 009 | signoff routing, run 008; route log, run 009 |
-| antennas | no violation | none | signoff antenna, run 008 |
-| static IR drop at the workload power | 1.6% (2% at 1.25 times) | VSS 0.61% (7.4 mV), VDD 0.43% (5.2 mV) | signoff ir, run 008 |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 30 of 30, 18 of 20; survivor 92 proved to change no output, 94 undecided | signoff mutants, run 009, and `make mutant-proofs` at c2aced8 |
+| coverage | 90% of lines and branches | 98.3% lines, 97.4% branches | signoff coverage, run 009 |
+| standard cells | about 32,000 | 29,257 logic cells, 41,845 placed with buffers, ties, diodes and fill | signoff size, run 009 |
+| core and die | square core at 53%, die at most 5,354,596 um2 | core 1,526.88 x 1,527.12 um, die 2,314 x 2,314 um (5,354,596 um2), 60.4% at sign-off | signoff goals, run 009 |
+| setup, every mode, slow and fast corners | 0 or better | -2.65 ns at the slow corner in func and bist (14 of 12,420 endpoints), +0.05 ns on the routed wires before the repair (route log); shift +1.23 ns | signoff slack, run 009 |
+| hold, every mode and corner | 0 or better | +0.067 ns (fast corner) | signoff slack, run 009 |
+| slew, capacitance and fanout | no miss but the output pads into the board load | 12 slew and 4 capacitance misses at the slow corner, on the repair's buffers (224 and 52 in run 006) | signoff electrical, run 009 |
+| mean clock arrival, slow corner | bus_clk at most 3.5 ns | core_clk 2.53 ns, bus_clk 1.96 ns; clock-pin slew 113 ps at typical | signoff clocks, run 009 |
+| detailed routing | no violation | one Metal2 spacing on the core_clk trunk after the trunk step (router: 0) | signoff routing, run 009 |
+| antennas | no violation | none | signoff antenna, run 009 |
+| static IR drop at the workload power | 1.6% (2% at 1.25 times) | VSS 0.64% (7.7 mV), VDD 0.43% (5.2 mV) | signoff ir, run 009 |
 | supply electromigration at 1.25 times the workload power | under 60% of the LEF DC limit | 54.9% of the limit, Metal1 rail, with the 20 um pad straps on the run 006 database | `make electromigration`, pad strap trial on run 006 |
 | clock trunks, pad to first buffer level | twice minimum width, doubled vias | every via two-cut; 8 to 10 stubs widened after routing, 4 (run 008) and 1 (run 009) left at 0.2 um beside signal wires | route logs, runs 008 and 009 |
 | scan shift through every chain, final netlist | passes | 256 bits through each of four chains | `make scan-shift`, run 006 |
-| power, workload | none | 76.4 mW | signoff power, run 008 |
-| DRC, LVS | clean, no waiver | LVS clean; density clean; M1.b 1, Min Area from the dropped patches, and the old pad straps' Slt.c 8 and TopVia2 105 (the new straps and fill gave 1 marker, the M1.b, on the run 006 database) | signoff drc and lvs, run 008 |
-| register next states against the RTL | all pair and agree | 40 of 5,707 differ in run 008 (memory inference renamed them); with arrays kept as registers (9dd8aa2) the check pairs them on the synthesized netlist | signoff rtl, run 008 |
-| gate-level bench, every netlist | passes | 16 of 16 pass, March C- on all ten macros on the final netlist among them | signoff gatesim, run 008 |
+| power, workload | none | 77.1 mW | signoff power, run 009 |
+| DRC, LVS | clean, no waiver | LVS clean; DRC 2 markers (M2.b on the core_clk trunk), fill density and pad straps clean (138 in run 006) | signoff drc and lvs, run 009 |
+| register next states against the RTL | all pair and agree | 5,663 of 5,799 proved, the rest on random runs without difference | signoff rtl, run 009 |
+| gate-level bench, every netlist | passes | 16 runs, March C- on all ten macros on the final netlist among them | signoff gatesim, run 009 |
 | Murphi models | each under five minutes | 168 s, 51 s and 62 s, no error | `make model`, c17fa21 |
 
 ## Documents
