@@ -14,3 +14,5 @@ run,commit or state,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count
 007-wire-capacitance global route,33f0fe8 without the last slew repair,global route,0.23,0.00,0.10,0,,2331729,
 007-wire-capacitance routed and extracted,33f0fe8 without the last slew repair,detailed route (own extraction),-0.39,-1.18,0.07,0,1,2331729,
 008-repair-on-extracted-wires,f2052ad with one repair round and no setup margin,sign-off (SIGNOFF FAIL: own configuration without pending),-0.23,-0.61,0.072,0,38290,2331729,60.1%
+009-clean-clone routed before the repair,bf40b59 clean clone,detailed route (own extraction),0.05,0.00,0.06,0,0,2331729,
+009-clean-clone,bf40b59 clean clone,sign-off (SIGNOFF FAIL through two stale pending rows),-2.65,-12.01,0.067,0,2,2331729,60.4%
