@@ -33,7 +33,7 @@ ci: bench four-state four-state-case place early floorplan-check floorplan-check
 signoff: gds views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/kanpur_sf || status=$$?; \
-	$(MAKE) insertion-delay insertion-delay-case scan-shift scan-shift-case four-state four-state-case \
+	$(MAKE) -k insertion-delay insertion-delay-case scan-shift scan-shift-case four-state four-state-case \
 	  electromigration electromigration-case clock-trunk clock-trunk-case views-case mutant-proofs || status=1; \
 	exit $$status
 

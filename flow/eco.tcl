@@ -123,7 +123,13 @@ proc eco_round {round} {
 
 extract_corners route
 report_timing_state "timing on the extracted routed wires"
-foreach round {1 2} {
+
+# The rounds are off. Buffers that a round inserts are sized on wire-load
+# models, because new nets carry no parasitics in a session that reads SPEF
+# (EST-0027), and in run 009 two rounds took the routed wires from +0.05 ns
+# to -2.65 ns. The extraction and its report stay.
+set eco_rounds {}
+foreach round $eco_rounds {
   if {![eco_round $round]} {
     break
   }
