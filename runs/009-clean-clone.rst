@@ -56,3 +56,50 @@ pass. Setup misses by 2.65 ns on 14 endpoints in func and bist, with 12
 slew and 4 capacitance misses on the repair's own buffers, and the routing
 check finds one Metal2 spacing marker on the ``core_clk`` trunk at
 (1194.26, 1112.89), beside the stub that the trunk step left narrow.
+
+Own checks of ``make signoff`` in the clone: the ``bus_clk`` insertion delay
+(2.32 ns within 3.5 ns), scan shift (256 bits through each of four chains of
+1,396 to 1,398 flip-flops), four-state simulation and electromigration
+(46.85% of the LEF limit, Metal1, at 1.25 times the workload) passed, each
+with its bad case failing. The clock-trunk check failed on the one narrow
+stub, which stopped make; the rest (trunk bad case, ``views-case``, mutant
+proofs) was run after it with ``make -k`` and passed. ``make signoff`` now
+uses ``make -k`` for the own checks.
+
+Database before the repair
+--------------------------
+
+The routed database of the same run before the repair rounds
+(``route.odb``), finished and streamed by the flow's own ``finish.tcl`` and
+GDS steps into a folder of its own and signed off with a copy of the
+configuration that points at it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - After two repair rounds
+     - Before the repair
+   * - setup, slow corner, func and bist
+     - -2.65 ns, 14 endpoints
+     - +0.045 ns
+   * - hold, fast corner
+     - +0.067 ns
+     - +0.064 ns
+   * - slew and capacitance misses
+     - 12 and 4
+     - 1 and 0 (0.617 ns against 0.595 ns at
+       ``gen_bank[1].u_sram/u_macro/A_DIN[9]``)
+   * - DRC
+     - 2 (M2.b on the ``core_clk`` trunk)
+     - 2 (the same)
+   * - IR drop, worst rail
+     - 0.64%
+     - 0.63%
+   * - power
+     - 77.1 mW
+     - 77.0 mW
+
+Every other check passed on it as on the repaired database. The rounds are
+therefore switched off in ``flow/eco.tcl`` (555d294); the routing session
+still extracts its wires and reports their timing.
