@@ -13,20 +13,23 @@ standard cells, clocked at 133 MHz in the core and 50 MHz on the bus.
 The design is not signed off. The RTL is frozen at 6562989. The flow runs
 from RTL to a sealed, filled GDS and the hand-off views. The clean-clone
 `make signoff` of run 009 (bf40b59, empty build folder, 8 threads) ended
-SIGNOFF FAIL only through two stale pending rows (gatesim and rtl, which now
-pass). 22 checks passed, among them equivalence, LVS, antennas, crossings,
-clocks, IR drop, the grid, power, the bench, gate-level simulation, the
-register comparison, coverage and mutants. DRC is clean but for two Metal2
-spacing markers on the core_clk trunk, where the trunk step widened a stub,
-which is also the one routing marker. Setup misses by 2.65 ns: the routed
-wires extract at +0.05 ns, and the repair on extracted wires then sized its
-new buffers without wires (runs/009). Every open item stands in
-`signoff/pending` with its figure.
+SIGNOFF FAIL, through two stale pending rows (gatesim and rtl, which pass)
+and through setup (-2.65 ns), which a repair on extracted wires had spoiled.
+The same run's routed database before that repair signs off with setup
+met (+0.045 ns) and hold met (+0.064 ns). It leaves one slew miss of 0.02 ns
+at a macro pin, two Metal2 spacing markers where the trunk step widened a
+stub of the core_clk trunk (also the one routing marker), and that trunk
+stub narrow. Equivalence, LVS, antennas, crossings, clocks, IR drop, the
+grid, power, fill density, the bench, gate-level simulation, the register
+comparison, coverage and mutants pass. The repair is switched off since
+555d294 (runs/009). Every open item stands in `signoff/pending` with its
+figure.
 
 ## Targets and results
 
 The figures come from the sign-off of run 009 (bf40b59) unless the row
-names another run; run 008 is the run before it with one repair round.
+names another run. "Before the repair" is the same run's routed database
+without the repair on extracted wires, which the flow now writes.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -37,16 +40,16 @@ names another run; run 008 is the run before it with one repair round.
 | coverage | 90% of lines and branches | 98.3% lines, 97.4% branches | signoff coverage, run 009 |
 | standard cells | about 32,000 | 29,257 logic cells, 41,845 placed with buffers, ties, diodes and fill | signoff size, run 009 |
 | core and die | square core at 53%, die at most 5,354,596 um2 | core 1,526.88 x 1,527.12 um, die 2,314 x 2,314 um (5,354,596 um2), 60.4% at sign-off | signoff goals, run 009 |
-| setup, every mode, slow and fast corners | 0 or better | -2.65 ns at the slow corner in func and bist (14 of 12,420 endpoints), +0.05 ns on the routed wires before the repair (route log); shift +1.23 ns | signoff slack, run 009 |
-| hold, every mode and corner | 0 or better | +0.067 ns (fast corner) | signoff slack, run 009 |
-| slew, capacitance and fanout | no miss but the output pads into the board load | 12 slew and 4 capacitance misses at the slow corner, on the repair's buffers (224 and 52 in run 006) | signoff electrical, run 009 |
+| setup, every mode, slow and fast corners | 0 or better | +0.045 ns at the slow corner before the repair; -2.65 ns (14 endpoints) after it | signoff slack, run 009 |
+| hold, every mode and corner | 0 or better | +0.064 ns before the repair, +0.067 ns after it (fast corner) | signoff slack, run 009 |
+| slew, capacitance and fanout | no miss but the output pads into the board load | before the repair 1 slew miss (0.617 ns against 0.595 ns at a macro pin); after it 12 slew and 4 capacitance misses (224 and 52 in run 006) | signoff electrical, run 009 |
 | mean clock arrival, slow corner | bus_clk at most 3.5 ns | core_clk 2.53 ns, bus_clk 1.96 ns; clock-pin slew 113 ps at typical | signoff clocks, run 009 |
 | detailed routing | no violation | one Metal2 spacing on the core_clk trunk after the trunk step (router: 0) | signoff routing, run 009 |
 | antennas | no violation | none | signoff antenna, run 009 |
 | static IR drop at the workload power | 1.6% (2% at 1.25 times) | VSS 0.64% (7.7 mV), VDD 0.43% (5.2 mV) | signoff ir, run 009 |
-| supply electromigration at 1.25 times the workload power | under 60% of the LEF DC limit | 54.9% of the limit, Metal1 rail, with the 20 um pad straps on the run 006 database | `make electromigration`, pad strap trial on run 006 |
+| supply electromigration at 1.25 times the workload power | under 60% of the LEF DC limit | 46.9% of the limit, Metal1 rail | `make electromigration`, run 009 |
 | clock trunks, pad to first buffer level | twice minimum width, doubled vias | every via two-cut; 8 to 10 stubs widened after routing, 4 (run 008) and 1 (run 009) left at 0.2 um beside signal wires | route logs, runs 008 and 009 |
-| scan shift through every chain, final netlist | passes | 256 bits through each of four chains | `make scan-shift`, run 006 |
+| scan shift through every chain, final netlist | passes | 256 bits through each of four chains of 1,396 to 1,398 flip-flops | `make scan-shift`, run 009 |
 | power, workload | none | 77.1 mW | signoff power, run 009 |
 | DRC, LVS | clean, no waiver | LVS clean; DRC 2 markers (M2.b on the core_clk trunk), fill density and pad straps clean (138 in run 006) | signoff drc and lvs, run 009 |
 | register next states against the RTL | all pair and agree | 5,663 of 5,799 proved, the rest on random runs without difference | signoff rtl, run 009 |
