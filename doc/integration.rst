@@ -392,10 +392,10 @@ through the abutted I/O cells, fillers and corner cells of the pad ring.
      - 13 to 16 mA at 1.25 times the workload, against 180 mA allowed
    * - highest current density, grid segment, 1.25 times the workload
      - 60% of the technology LEF's DC limit
-     - 54.9%, Metal1 rail (20 um pad straps on the run 006 database)
+     - 46.9%, Metal1 rail (run 009)
    * - highest current density, via, 1.25 times the workload
      - 60% of the technology LEF's DC limit
-     - 11.4%, TopVia2 (same run)
+     - 11.5%, TopVia2 (run 009)
 
 Board loads and timing at the pins
 ----------------------------------
@@ -545,8 +545,8 @@ Limitations
 * The LVS netlist has been read back by KLayout's netlist reader only. It has
   not been compared with the GDS by the kit's LVS deck, and sign-off's LVS
   compares the GDS with the database instead.
-* The electromigration figures come from the run 006 database with the
-  20 um pad straps, not yet from run 009.
-* Run 009 misses setup by 2.65 ns and has 16 electrical misses and two
-  Metal2 spacing markers on the core_clk trunk (see the README and
-  ``signoff/pending``).
+* The views of run 009 come from the database after the repair on extracted
+  wires, which misses setup by 2.65 ns. The database before the repair, which
+  the flow now writes, meets setup and hold and leaves one slew miss of
+  0.02 ns at a macro pin and two Metal2 spacing markers on the core_clk
+  trunk (see the README and ``signoff/pending``).
