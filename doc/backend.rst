@@ -393,7 +393,9 @@ Limitations
   once routed one ``buf_1`` drove 494 fF at 3.1 ns of slew. The rounds ended
   at -2.65 ns (TNS -12.01 ns), on the BIST compare path into
   ``gen_bank[3].u_bank/bist_fail``. New nets need an estimate of their own
-  before the repair can be trusted.
+  before the repair can be trusted. The rounds are switched off in
+  ``flow/eco.tcl`` since 555d294, and the routing session only extracts and
+  reports its wires.
 * A register resized by the repair has its clock net routed again (one clock
   pin at 223 ps against 150 ps at typical in run 008).
 * The trunk step cannot widen a stub beside a signal wire that the router

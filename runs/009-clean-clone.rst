@@ -103,3 +103,9 @@ configuration that points at it:
 Every other check passed on it as on the repaired database. The rounds are
 therefore switched off in ``flow/eco.tcl`` (555d294); the routing session
 still extracts its wires and reports their timing.
+
+Run 010 (555d294, repair rounds off) ran the route stage again from run
+009's global route, then finish and GDS: 48.4 minutes for routing, antenna
+rounds, trunk step and extraction (+0.05 ns setup, +0.06 ns hold). Its
+``final.def`` is byte for byte the one of the database signed off above
+before the repair, so the flow now writes that database.

@@ -15,4 +15,5 @@ run,commit or state,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count
 007-wire-capacitance routed and extracted,33f0fe8 without the last slew repair,detailed route (own extraction),-0.39,-1.18,0.07,0,1,2331729,
 008-repair-on-extracted-wires,f2052ad with one repair round and no setup margin,sign-off (SIGNOFF FAIL: own configuration without pending),-0.23,-0.61,0.072,0,38290,2331729,60.1%
 009-clean-clone routed before the repair,bf40b59 clean clone,detailed route (own extraction),0.05,0.00,0.06,0,0,2331729,
-009-clean-clone,bf40b59 clean clone,sign-off (SIGNOFF FAIL through two stale pending rows),-2.65,-12.01,0.067,0,2,2331729,60.4%
+009-clean-clone,bf40b59 clean clone,sign-off (SIGNOFF FAIL: two stale pending rows and setup after the repair),-2.65,-12.01,0.067,0,2,2331729,60.4%
+010-no-repair-rounds,555d294 (route stage from run 009's global route),GDS (final.def identical to run 009 before the repair; sign-off as there),0.045,0.00,0.064,0,2,2331729,60%

@@ -22,7 +22,8 @@ stub of the core_clk trunk (also the one routing marker), and that trunk
 stub narrow. Equivalence, LVS, antennas, crossings, clocks, IR drop, the
 grid, power, fill density, the bench, gate-level simulation, the register
 comparison, coverage and mutants pass. The repair is switched off since
-555d294 (runs/009). Every open item stands in `signoff/pending` with its
+555d294, and the route stage of run 010 at that commit wrote exactly that
+database again (runs/009). Every open item stands in `signoff/pending` with its
 figure.
 
 ## Targets and results
