@@ -109,3 +109,55 @@ Run 010 (555d294, repair rounds off) ran the route stage again from run
 rounds, trunk step and extraction (+0.05 ns setup, +0.06 ns hold). Its
 ``final.def`` is byte for byte the one of the database signed off above
 before the repair, so the flow now writes that database.
+
+Slack of the database before the repair, every mode and corner (sign-off
+report, run 009):
+
+.. list-table:: Worst slack in ns
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+   * - func
+     - slow_1p08V_125C
+     - +0.045
+     - +0.178
+   * - func
+     - typ_1p20V_25C
+     - +2.922
+     - +0.111
+   * - func
+     - fast_1p32V_m40C
+     - +4.399
+     - +0.064
+   * - shift
+     - slow_1p08V_125C
+     - +1.196
+     - +0.178
+   * - shift
+     - typ_1p20V_25C
+     - +3.803
+     - +0.111
+   * - shift
+     - fast_1p32V_m40C
+     - +5.245
+     - +0.064
+   * - bist
+     - slow_1p08V_125C
+     - +0.045
+     - +0.178
+   * - bist
+     - typ_1p20V_25C
+     - +2.922
+     - +0.111
+   * - bist
+     - fast_1p32V_m40C
+     - +4.399
+     - +0.064
+
+The worst paths, from sign-off's items::
+
+  setup/func/slow_1p08V_125C: 0.045123 ns (at least 0), u_core/u_spi/u_regs/inject_bit[3]$_DFFE_PN0P_/Q to u_core/u_lookup/gen_bank[6].u_sram/u_macro/A_DIN[14]
+  hold/func/fast_1p32V_m40C: 0.064093 ns (at least 0), u_core/u_spi/u_regs/gen_counter[0].count[7]$_DFF_PN0_/Q to u_core/u_spi/u_regs/gen_log[0].entry[10]$_DFF_P_/SCD
