@@ -116,6 +116,15 @@ unset_case_analysis [get_pins *u_test?scan_select*/Q]
 repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_pins *u_test?scan_select*/Q]
+
+# Macro pins are read in the macro's own slew measure, to the same 20%
+# margin below 0.5952 ns, the limit of every input pin in both macros'
+# slow-corner views (flow/macro_pins.tcl). On run 010's global route this
+# sized up 48 drivers, whose macro pins went from up to 0.636 ns to at most
+# 0.336 ns, and left worst setup and hold slack as they were.
+source [file dirname [info script]]/macro_pins.tcl
+estimate_parasitics -global_routing
+repair_macro_pin_drivers [expr {0.5952 * 0.8}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/groute_congestion_buffers.rpt

@@ -25,6 +25,27 @@ while {[check_antennas] > 0 && $round < 3} {
 }
 
 source [file dirname [info script]]/trunk.tcl
+
+# trunk stubs against signal wires
+# In run 009 the router drew a data wire at the least spacing to a tapered
+# stub of the core_clk trunk, so the stub could not be widened and its
+# neighbour broke Metal2 spacing (M2.b) once the stub was drawn at the
+# rule. The wires of such nets are removed, the stubs widened into the
+# room that they leave, the nets routed again around the wide stubs, and
+# the trunk step run once more on what the router then drew.
+if {[llength $trunk_blockers] > 0} {
+  set blockers [lsort -unique $trunk_blockers]
+  global_route -start_incremental
+  foreach net $blockers {
+    puts "clock trunk: routing [$net getName] again"
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  source [file dirname [info script]]/trunk.tcl
+  detailed_route \
+    -output_drc $flow_dir/route_drc.rpt -droute_end_iter 30 -save_guide_updates -verbose 1
+  source [file dirname [info script]]/trunk.tcl
+}
 check_antennas
 write_db $flow_dir/route.odb
 

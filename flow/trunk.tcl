@@ -7,6 +7,8 @@
 # whose enclosure breaks that spacing is exchanged for another two-cut via at
 # the same point. A shape that fits neither way is reported and left as it is,
 # so that the routed database is still written and the trunk check fails on it.
+# The signal nets whose wires stopped a segment are listed in trunk_blockers,
+# for the routing stage to route them again around the widened segment.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -442,6 +444,7 @@ foreach clock {core_clk bus_clk} {
 set trunk_windows {}
 set plans {}
 set misses 0
+set trunk_blockers {}
 foreach net $trunk {
   set ndr [$net getNonDefaultRule]
   if {$ndr eq "NULL" || [$net getWire] eq "NULL"} {
@@ -544,6 +547,10 @@ foreach plan $plans {
       lassign [lindex $candidates 0 1] x0 y0
       puts "clock trunk: $name [$layer getName] segment at ([microns $x0], [microns $y0]) stays narrow, at best [margin_text {*}$best]"
       incr misses
+      set blocker [$block findNet [lindex $best 1]]
+      if {$blocker ne "NULL" && [$blocker getSigType] eq "SIGNAL" && [$blocker getWire] ne "NULL"} {
+        lappend trunk_blockers $blocker
+      }
       continue
     }
     lassign $chosen shift moved box
