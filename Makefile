@@ -11,6 +11,7 @@ include flow/flow.mk
 include flow/views.mk
 include tests/four_state/four_state.mk
 include tests/insertion.mk
+include tests/macro_pins/macro_pins.mk
 include tests/electromigration/electromigration.mk
 include tests/clock_trunk/clock_trunk.mk
 -include model/model.mk
@@ -33,9 +34,9 @@ ci: bench four-state four-state-case place early floorplan-check floorplan-check
 signoff: gds views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/kanpur_sf || status=$$?; \
-	$(MAKE) -k insertion-delay insertion-delay-case scan-shift scan-shift-case four-state four-state-case \
+	$(MAKE) -k insertion-delay insertion-delay-case macro-pins macro-pins-case scan-shift scan-shift-case four-state four-state-case \
 	  electromigration electromigration-case clock-trunk clock-trunk-case views-case mutant-proofs || status=1; \
 	exit $$status
 
 clean:
-	rm -rf build/flow build/signoff build/scan build/four_state build/insertion
+	rm -rf build/flow build/signoff build/scan build/four_state build/insertion build/macro_pins

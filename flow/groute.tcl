@@ -74,7 +74,7 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set congestion_report $flow_dir/groute_congestion.rpt
 file delete -force $congestion_report $flow_dir/groute_congestion_design.rpt $flow_dir/groute_congestion_timing.rpt \
-  $flow_dir/groute_congestion_final.rpt $flow_dir/groute_congestion_buffers.rpt
+  $flow_dir/groute_congestion_final.rpt $flow_dir/groute_congestion_buffers.rpt $flow_dir/groute_congestion_macro_pins.rpt
 global_route -congestion_report_file $congestion_report -congestion_iterations 100 -allow_congestion -verbose
 
 # repair on global-route parasitics
@@ -123,11 +123,25 @@ set_case_analysis 0 [get_pins *u_test?scan_select*/Q]
 # sized up 48 drivers, whose macro pins went from up to 0.636 ns to at most
 # 0.336 ns, and left worst setup and hold slack as they were.
 source [file dirname [info script]]/macro_pins.tcl
+set macro_pin_target [expr {0.5952 * 0.8}]
 estimate_parasitics -global_routing
-repair_macro_pin_drivers [expr {0.5952 * 0.8}]
+repair_macro_pin_drivers $macro_pin_target
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/groute_congestion_buffers.rpt
+
+# A sized cell moves its pins, and legalization its neighbours, so the pins
+# are read again on the new routes, and sized and routed once more if any
+# lies over the target.
+estimate_parasitics -global_routing
+set macro_pins_left [macro_pins_over $macro_pin_target]
+puts "macro pins over the target after rerouting: [llength $macro_pins_left]"
+if {[llength $macro_pins_left] > 0} {
+  repair_macro_pin_drivers $macro_pin_target
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $flow_dir/groute_congestion_macro_pins.rpt
+}
 
 # antennas
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
@@ -145,7 +159,7 @@ report_tns -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 foreach report [list $congestion_report $flow_dir/groute_congestion_design.rpt $flow_dir/groute_congestion_timing.rpt $flow_dir/groute_congestion_final.rpt \
-  $flow_dir/groute_congestion_buffers.rpt] {
+  $flow_dir/groute_congestion_buffers.rpt $flow_dir/groute_congestion_macro_pins.rpt] {
   if {[file exists $report] && [file size $report] > 0} {
     write_db $flow_dir/groute_congested.odb
     error "global routing left overflow, listed in $report"

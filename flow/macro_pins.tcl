@@ -24,6 +24,18 @@ proc macro_pin_slews {} {
   return $pins
 }
 
+# the macro input pins over a target, as {pin slew} pairs
+proc macro_pins_over {target} {
+  set over {}
+  foreach pin [macro_pin_slews] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $target} {
+      lappend over [list [get_full_name $pin] $slew]
+    }
+  }
+  return $over
+}
+
 # the next drive strength of a standard cell: sg13g2_nor3_1 -> sg13g2_nor3_2
 proc next_drive {master_name} {
   if {![regexp {^(sg13g2_.*_)(\d+)$} $master_name -> stem strength]} {
