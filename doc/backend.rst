@@ -196,8 +196,12 @@ width close to each pin it reaches (0.3 to 2 um). ``flow/trunk.tcl`` redraws
 those stubs after the last routing call, at the rule's width where the
 spacing to every shape of another net allows it, centred or shifted by
 0.1 um, and exchanges a two-cut via that breaks spacing for another two-cut
-via that fits. A stub that does not fit stays narrow and is reported, and the
-clock-trunk check then fails on it.
+via that fits. A signal net whose wire keeps a stub from its width (one in
+run 009, at the least spacing to the tapered stub) loses its wire; the stub
+is widened into the room that this leaves, the net is routed again in the
+same session around the wide stub, and the trunk step runs once more on
+what the router drew. A stub that still does not fit stays narrow and is
+reported, and the clock-trunk check then fails on it.
 
 The registers of ``rdy`` and ``irq_n`` are clocked from the first buffer
 level, on the output of the least loaded root buffer of ``core_clk``
@@ -248,7 +252,25 @@ keeps the macro pins under their limit at the typical corner (0.476 ns, the
 slow corner's being 0.595 ns), which the flow does not load. Case analysis
 holds ``scan_en`` and the scan-mode register, and ``repair_design`` leaves
 such constant nets alone, yet their trees must meet the slew limit in every
-mode. Both are freed for the last repair. Then ``repair_antennas`` runs with
+mode. Both are freed for the last repair.
+
+The macros' views measure slew from 30% to 70% with a derate of 0.5, the
+standard cells from 20% to 80%. OpenSTA, and so sign-off, converts a
+driver's slew into the macro's measure at the macro pin, where it reads a
+third higher; ``repair_design`` compares the driver's own slew with the
+macro pin's limit without that conversion. In run 009 a ``nor3_1`` gave
+0.463 ns at its output and 0.617 ns at ``gen_bank[1]`` ``A_DIN[9]``, against
+the limit of 0.595 ns. ``flow/macro_pins.tcl`` therefore reads every macro
+input as sign-off does and sizes its driver up one drive strength at a time
+until the pin is at or under 80% of the limit (0.476 ns), reads the pins
+again after the incremental reroute, and fails the stage if a pin stays
+over. On run 010's global route it sized 48 drivers, whose pins went from up
+to 0.636 ns to at most 0.336 ns, with setup and hold slack unchanged. The
+own check ``make macro-pins`` reads the pins of ``groute.odb`` again, and
+``make macro-pins-case`` shows it failing on drivers set back to drive
+strength 1 and the step failing on a target that no size reaches.
+
+Then ``repair_antennas`` runs with
 a ratio margin of 30%. A global route that keeps overflow, in the first pass
 or in any incremental pass, is still timed and written, as
 ``groute_congested.odb``, and the stage then fails.

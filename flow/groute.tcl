@@ -130,21 +130,31 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/groute_congestion_buffers.rpt
 
-# A sized cell moves its pins, and legalization its neighbours, so the pins
-# are read again on the new routes, and sized and routed once more if any
-# lies over the target.
-estimate_parasitics -global_routing
-set macro_pins_left [macro_pins_over $macro_pin_target]
-puts "macro pins over the target after rerouting: [llength $macro_pins_left]"
-if {[llength $macro_pins_left] > 0} {
+# antennas
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+
+# A sized cell moves its pins, legalization its neighbours, and the antenna
+# diodes add load, so the macro pins are read again on the final routes,
+# and sized and routed once more while any lies over the target, for at
+# most three rounds (on run 010's global route at 6 threads, one pin after
+# the first reroute and two after the antenna repair, at up to 0.492 ns).
+for {set macro_pin_round 1} {$macro_pin_round <= 3} {incr macro_pin_round} {
+  estimate_parasitics -global_routing
+  set macro_pins_left [macro_pins_over $macro_pin_target]
+  puts "macro pin round $macro_pin_round: [llength $macro_pins_left] pins over the target"
+  if {[llength $macro_pins_left] == 0} {
+    break
+  }
   repair_macro_pin_drivers $macro_pin_target
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $flow_dir/groute_congestion_macro_pins.rpt
 }
-
-# antennas
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+estimate_parasitics -global_routing
+set macro_pins_left [macro_pins_over $macro_pin_target]
+if {[llength $macro_pins_left] > 0} {
+  error "[llength $macro_pins_left] macro pins over [format %.3f $macro_pin_target] ns after three rounds: $macro_pins_left"
+}
 check_antennas
 
 # timing at global route
