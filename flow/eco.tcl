@@ -1,7 +1,8 @@
 # repair on the extracted routed wires
 # This OpenROAD cannot route a routed database again once it is read back
-# (DRT-1010 on its own clock wires, and 245,004 markers before it stopped),
-# so the repair runs in the routing session. The corners take the nominal
+# (DRT-1010 on its own clock wires in run 007, and DRT-0206 on the widened
+# bus_clk trunk of run 011), so the repair runs in the routing session,
+# before the trunk step. The corners take the nominal
 # extraction with its capacitance scaled by 1.12 (slow) and 0.88 (fast), as
 # in sign-off. Extraction drops the router's patch shapes from the database
 # that it reads (all 70,181 in run 007), so it runs on a copy in a session
@@ -38,10 +39,15 @@ proc report_timing_state {title} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-# Each round repairs on the wires extracted after the round before, with a
-# setup margin for the reroute of the moved cells, which took 0.25 ns from
-# paths that the repair had left at +0.01 ns. Only new and resized cells may
-# move, so every other cell is locked during legalization.
+# Each round repairs setup on the wires extracted after the round before,
+# by sizing alone. Buffers that a repair inserts are sized on wire-load
+# models, because new nets carry no parasitics in a session that reads SPEF
+# (EST-0027): in run 009 two rounds of repair_design and repair_timing with
+# buffering took the routed wires from +0.05 ns to -2.65 ns. Sizing keeps
+# every net and its extracted wires. Cells are only sized up, so that no
+# macro pin loses drive, and pins are not swapped, because a swap moves a
+# net to another pin of a cell whose master stays the same. Only resized
+# cells may move, so every other cell is locked during legalization.
 proc eco_round {round} {
   global flow_dir
   set block [ord::get_db_block]
@@ -52,21 +58,9 @@ proc eco_round {round} {
     }
   }
 
-  # Case analysis holds scan_en and the scan-mode register, and
-  # repair_design leaves constant nets alone, yet their trees must meet the
-  # slew limit in every mode (a buf_1 drove 526 fF of the scan_en tree,
-  # 3.4 ns). Both are freed while the design is repaired. The slew margin
-  # keeps the macro pins under their limit at the typical corner (0.476 ns
-  # against 0.595 ns at the slow one), which the flow does not load.
   global_route -start_incremental
-  unset_case_analysis [get_ports scan_en]
-  unset_case_analysis [get_pins *u_test?scan_select*/Q]
-  repair_design -slew_margin 20 -cap_margin 10
-  set_case_analysis 0 [get_ports scan_en]
-  set_case_analysis 0 [get_pins *u_test?scan_select*/Q]
-  repair_timing -setup -setup_margin 0.2 -repair_tns 100
-  repair_timing -hold -hold_margin 0.05
-  repair_timing -setup -setup_margin 0.2 -repair_tns 100
+  repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -skip_size_down -skip_last_gasp
 
   set changed {}
   foreach inst [$block getInsts] {
@@ -124,11 +118,12 @@ proc eco_round {round} {
 extract_corners route
 report_timing_state "timing on the extracted routed wires"
 
-# The rounds are off. Buffers that a round inserts are sized on wire-load
-# models, because new nets carry no parasitics in a session that reads SPEF
-# (EST-0027), and in run 009 two rounds took the routed wires from +0.05 ns
-# to -2.65 ns. The extraction and its report stay.
-set eco_rounds {}
+# One round of sizing, to a setup margin of 0.05 ns: run 011 signed off at
+# +0.001 ns of setup (u_recover check_failed into replay_candidate[9]), and
+# its own extraction read the same. The trunk step follows in the routing
+# stage, after the last call of the router.
+set eco_setup_margin 0.05
+set eco_rounds {1}
 foreach round $eco_rounds {
   if {![eco_round $round]} {
     break
@@ -136,8 +131,3 @@ foreach round $eco_rounds {
   extract_corners eco_$round
   report_timing_state "timing after eco round $round, extracted again"
 }
-
-# The router draws the trunks again on every call, so their stubs are
-# widened after the last one.
-source [file dirname [info script]]/trunk.tcl
-check_antennas

@@ -74,7 +74,7 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set congestion_report $flow_dir/groute_congestion.rpt
 file delete -force $congestion_report $flow_dir/groute_congestion_design.rpt $flow_dir/groute_congestion_timing.rpt \
-  $flow_dir/groute_congestion_final.rpt $flow_dir/groute_congestion_buffers.rpt $flow_dir/groute_congestion_macro_pins.rpt
+  $flow_dir/groute_congestion_final.rpt $flow_dir/groute_congestion_buffers.rpt $flow_dir/groute_congestion_closing.rpt
 global_route -congestion_report_file $congestion_report -congestion_iterations 100 -allow_congestion -verbose
 
 # repair on global-route parasitics
@@ -133,27 +133,52 @@ global_route -end_incremental -congestion_report_file $flow_dir/groute_congestio
 # antennas
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 
+# closing rounds on the final routes
 # A sized cell moves its pins, legalization its neighbours, and the antenna
-# diodes add load, so the macro pins are read again on the final routes,
-# and sized and routed once more while any lies over the target, for at
-# most three rounds (on run 010's global route at 6 threads, one pin after
-# the first reroute and two after the antenna repair, at up to 0.492 ns).
-for {set macro_pin_round 1} {$macro_pin_round <= 3} {incr macro_pin_round} {
+# diodes add load and wire, so slew and capacitance are repaired and the
+# macro pins read once more on the final routes, for at most three rounds
+# that each end with an incremental reroute and the antenna repair, until a
+# round changes nothing. On run 010's global route at 6 threads, one macro pin
+# was over the target after the first reroute and two after the antenna
+# repair, at up to 0.492 ns. In run 011, which had no such round for slew and
+# capacitance, a buf_1 (place9058) drove 367 fF against 300 fF after the last
+# reroute, and a macro data output drove 58 fF against 64 fF, which sign-off
+# extracted at 378 fF and 68.4 fF at the slow corner. The capacitance margin
+# is 20% here, as the slow corner's capacitance is 1.12 times the nominal.
+proc instance_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    lappend masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+for {set closing_round 1} {$closing_round <= 3} {incr closing_round} {
   estimate_parasitics -global_routing
+  set before [instance_masters]
+  global_route -start_incremental
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_pins *u_test?scan_select*/Q]
+  repair_design -slew_margin 20 -cap_margin 20
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_pins *u_test?scan_select*/Q]
   set macro_pins_left [macro_pins_over $macro_pin_target]
-  puts "macro pin round $macro_pin_round: [llength $macro_pins_left] pins over the target"
-  if {[llength $macro_pins_left] == 0} {
+  puts "closing round $closing_round: [llength $macro_pins_left] macro pins over the target"
+  if {[llength $macro_pins_left] > 0} {
+    repair_macro_pin_drivers $macro_pin_target
+  }
+  if {[instance_masters] eq $before} {
+    puts "closing round $closing_round: no change"
+    global_route -end_incremental
     break
   }
-  repair_macro_pin_drivers $macro_pin_target
-  global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $flow_dir/groute_congestion_macro_pins.rpt
+  global_route -end_incremental -congestion_report_file $flow_dir/groute_congestion_closing.rpt
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 }
 estimate_parasitics -global_routing
 set macro_pins_left [macro_pins_over $macro_pin_target]
 if {[llength $macro_pins_left] > 0} {
-  error "[llength $macro_pins_left] macro pins over [format %.3f $macro_pin_target] ns after three rounds: $macro_pins_left"
+  error "[llength $macro_pins_left] macro pins over [format %.3f $macro_pin_target] ns after the closing rounds: $macro_pins_left"
 }
 check_antennas
 
@@ -169,7 +194,7 @@ report_tns -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 foreach report [list $congestion_report $flow_dir/groute_congestion_design.rpt $flow_dir/groute_congestion_timing.rpt $flow_dir/groute_congestion_final.rpt \
-  $flow_dir/groute_congestion_buffers.rpt $flow_dir/groute_congestion_macro_pins.rpt] {
+  $flow_dir/groute_congestion_buffers.rpt $flow_dir/groute_congestion_closing.rpt] {
   if {[file exists $report] && [file size $report] > 0} {
     write_db $flow_dir/groute_congested.odb
     error "global routing left overflow, listed in $report"

@@ -24,6 +24,13 @@ while {[check_antennas] > 0 && $round < 3} {
   incr round
 }
 
+check_antennas
+write_db $flow_dir/route.odb
+
+# extraction and repair on the extracted wires (flow/eco.tcl), then the
+# trunk step after the router's last call
+source [file dirname [info script]]/eco.tcl
+
 source [file dirname [info script]]/trunk.tcl
 
 # trunk stubs against signal wires
@@ -47,7 +54,4 @@ if {[llength $trunk_blockers] > 0} {
   source [file dirname [info script]]/trunk.tcl
 }
 check_antennas
-write_db $flow_dir/route.odb
-
-source [file dirname [info script]]/eco.tcl
 write_db $flow_dir/eco.odb
