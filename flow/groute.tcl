@@ -155,7 +155,6 @@ proc instance_masters {} {
 for {set closing_round 1} {$closing_round <= 3} {incr closing_round} {
   estimate_parasitics -global_routing
   set before [instance_masters]
-  global_route -start_incremental
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_pins *u_test?scan_select*/Q]
   repair_design -slew_margin 20 -cap_margin 20
@@ -168,9 +167,9 @@ for {set closing_round 1} {$closing_round <= 3} {incr closing_round} {
   }
   if {[instance_masters] eq $before} {
     puts "closing round $closing_round: no change"
-    global_route -end_incremental
     break
   }
+  global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $flow_dir/groute_congestion_closing.rpt
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
