@@ -74,7 +74,8 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set congestion_report $flow_dir/groute_congestion.rpt
 file delete -force $congestion_report $flow_dir/groute_congestion_design.rpt $flow_dir/groute_congestion_timing.rpt \
-  $flow_dir/groute_congestion_final.rpt $flow_dir/groute_congestion_buffers.rpt $flow_dir/groute_congestion_closing.rpt
+  $flow_dir/groute_congestion_final.rpt $flow_dir/groute_congestion_buffers.rpt $flow_dir/groute_congestion_closing.rpt \
+  $flow_dir/groute_congestion_macro_pins.rpt
 global_route -congestion_report_file $congestion_report -congestion_iterations 100 -allow_congestion -verbose
 
 # repair on global-route parasitics
@@ -130,21 +131,16 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/groute_congestion_buffers.rpt
 
-# antennas
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-
 # closing rounds on the final routes
-# A sized cell moves its pins, legalization its neighbours, and the antenna
-# diodes add load and wire, so slew and capacitance are repaired and the
-# macro pins read once more on the final routes, for at most three rounds
-# that each end with an incremental reroute and the antenna repair, until a
-# round changes nothing. On run 010's global route at 6 threads, one macro pin
-# was over the target after the first reroute and two after the antenna
-# repair, at up to 0.492 ns. In run 011, which had no such round for slew and
-# capacitance, a buf_1 (place9058) drove 367 fF against 300 fF after the last
-# reroute, and a macro data output drove 58 fF against 64 fF, which sign-off
-# extracted at 378 fF and 68.4 fF at the slow corner. The capacitance margin
-# is 20% here, as the slow corner's capacitance is 1.12 times the nominal.
+# A sized cell moves its pins and legalization its neighbours, so slew and
+# capacitance are repaired and the macro pins read once more on the new
+# routes, for at most three rounds that each end with an incremental
+# reroute, until a round changes nothing. In run 011, which had no such
+# round, a buf_1 (place9058) drove 367 fF against 300 fF after the last
+# reroute, and a macro data output 58 fF against 64 fF, which sign-off
+# extracted at 378 fF and 68.4 fF at the slow corner. The capacitance
+# margin is 20% here, as the slow corner's capacitance is 1.12 times the
+# nominal and the antenna repair still adds diodes.
 proc instance_masters {} {
   set masters {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -172,12 +168,32 @@ for {set closing_round 1} {$closing_round <= 3} {incr closing_round} {
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $flow_dir/groute_congestion_closing.rpt
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+}
+
+# antennas
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+
+# The antenna diodes add load, so the macro pins are read again and sized
+# while any lies over the target, for at most three rounds (on run 010's
+# global route, two pins after the antenna repair, at up to 0.492 ns).
+# repair_design is not run again here: after the antenna repair it stopped
+# with EST-0104 (inconsistent parasitics state) at 1b6c98b.
+for {set macro_pin_round 1} {$macro_pin_round <= 3} {incr macro_pin_round} {
+  estimate_parasitics -global_routing
+  set macro_pins_left [macro_pins_over $macro_pin_target]
+  puts "macro pin round $macro_pin_round: [llength $macro_pins_left] pins over the target"
+  if {[llength $macro_pins_left] == 0} {
+    break
+  }
+  repair_macro_pin_drivers $macro_pin_target
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $flow_dir/groute_congestion_macro_pins.rpt
 }
 estimate_parasitics -global_routing
 set macro_pins_left [macro_pins_over $macro_pin_target]
 if {[llength $macro_pins_left] > 0} {
-  error "[llength $macro_pins_left] macro pins over [format %.3f $macro_pin_target] ns after the closing rounds: $macro_pins_left"
+  error "[llength $macro_pins_left] macro pins over [format %.3f $macro_pin_target] ns after three rounds: $macro_pins_left"
 }
 check_antennas
 
@@ -193,7 +209,8 @@ report_tns -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 foreach report [list $congestion_report $flow_dir/groute_congestion_design.rpt $flow_dir/groute_congestion_timing.rpt $flow_dir/groute_congestion_final.rpt \
-  $flow_dir/groute_congestion_buffers.rpt $flow_dir/groute_congestion_closing.rpt] {
+  $flow_dir/groute_congestion_buffers.rpt $flow_dir/groute_congestion_closing.rpt \
+  $flow_dir/groute_congestion_macro_pins.rpt] {
   if {[file exists $report] && [file size $report] > 0} {
     write_db $flow_dir/groute_congested.odb
     error "global routing left overflow, listed in $report"
