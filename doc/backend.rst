@@ -262,16 +262,24 @@ macro pin's limit without that conversion. In run 009 a ``nor3_1`` gave
 0.463 ns at its output and 0.617 ns at ``gen_bank[1]`` ``A_DIN[9]``, against
 the limit of 0.595 ns. ``flow/macro_pins.tcl`` therefore reads every macro
 input as sign-off does and sizes its driver up one drive strength at a time
-until the pin is at or under 80% of the limit (0.476 ns), reads the pins
-again after the incremental reroute, and fails the stage if a pin stays
-over. On run 010's global route it sized 48 drivers, whose pins went from up
+until the pin is at or under 80% of the limit (0.476 ns). On run 010's global route it sized 48 drivers, whose pins went from up
 to 0.636 ns to at most 0.336 ns, with setup and hold slack unchanged. The
 own check ``make macro-pins`` reads the pins of ``groute.odb`` again, and
 ``make macro-pins-case`` shows it failing on drivers set back to drive
 strength 1 and the step failing on a target that no size reaches.
 
-Then ``repair_antennas`` runs with
-a ratio margin of 30%. A global route that keeps overflow, in the first pass
+The last ``repair_design`` keeps a capacitance margin of 20%, because run
+011 left a ``buf_1`` at 367 fF against 300 fF after its last reroute, which
+sign-off extracted at 378 fF at the slow corner (1.12 times the nominal).
+Then ``repair_antennas`` runs with a ratio margin of 30%. Sized cells move
+their pins, legalization their neighbours, and the diodes add load, so up
+to three closing rounds follow on the final routes: the macro pins and every
+standard-cell driver's capacitance are read again, drivers over are sized
+up, and the changes are routed incrementally, until a round sizes nothing.
+The stage fails if a macro pin stays over its target or a driver over its
+limit. These rounds only resize cells: ``repair_design`` after a cell had
+been resized by ``replace_cell`` stopped with EST-0104 (inconsistent
+parasitics state). A global route that keeps overflow, in the first pass
 or in any incremental pass, is still timed and written, as
 ``groute_congested.odb``, and the stage then fails.
 
@@ -284,17 +292,20 @@ Repair on extracted wires
 
 After the antenna rounds the routing session writes ``route.odb`` and goes on
 with ``flow/eco.tcl``. A routed database that is read back cannot be routed
-again by this OpenROAD version (DRT-1010 on its own clock wires), so the
-repair runs in the same session. Each round extracts the wires with OpenRCX
+again by this OpenROAD version (DRT-1010 on its own clock wires in run 007,
+DRT-0206 on the widened ``bus_clk`` trunk in run 011), so the repair runs in
+the same session, before the trunk step. The wires are extracted with OpenRCX
 and the kit's rules, in a separate session on a copy (``flow/extract.tcl``),
 because extraction drops the router's patch shapes from the database that it
 reads. The slow and fast corners read the nominal SPEF with its capacitance
-scaled by 1.12 and 0.88. The round then repairs slew and capacitance, setup
-to a margin of 0.2 ns, and hold at the fast corner to 0.05 ns. Only
-new and resized cells may move in legalization. The nets on them lose their
-wires and are routed again from fresh guides, followed by up to three antenna
-rounds. At most two rounds run, and a round that changes nothing ends the
-repair. The session writes ``eco.odb``, which the finishing stage reads.
+scaled by 1.12 and 0.88. One round then repairs setup to a margin of 0.05 ns
+by sizing cells up, and by nothing else: no buffers, whose new nets would
+carry no parasitics in a session that reads SPEF (EST-0027), no pin swaps
+and no downsizing. Only resized cells may move in legalization. The nets on
+them lose their wires and are routed again from fresh guides, followed by up
+to three antenna rounds, and the wires are extracted and reported again.
+The trunk step and the rerouting of nets that block a trunk stub follow, and
+the session writes ``eco.odb``, which the finishing stage reads.
 
 The flow's timing on its own extraction equals sign-off's: on run 006 both
 read -3.68 ns of setup slack and -446.93 ns of TNS.
@@ -407,22 +418,17 @@ run took 27 minutes, most of it in DRC.
 Limitations
 -----------
 
-* The repair on extracted wires makes the clean-clone run 009 worse, not
-  better. Its routed wires extracted at +0.05 ns of setup and +0.06 ns of
-  hold with one slew miss of 0.02 ns at a macro pin. The first round then
-  inserted 64 buffers sized on wire-load models, since nets that the repair
-  creates carry no parasitics in a session that reads SPEF (EST-0027), and
-  once routed one ``buf_1`` drove 494 fF at 3.1 ns of slew. The rounds ended
-  at -2.65 ns (TNS -12.01 ns), on the BIST compare path into
-  ``gen_bank[3].u_bank/bist_fail``. New nets need an estimate of their own
-  before the repair can be trusted. The rounds are switched off in
-  ``flow/eco.tcl`` since 555d294, and the routing session only extracts and
-  reports its wires.
+* In run 009 the repair on extracted wires, with buffering, took the routed
+  wires from +0.05 ns of setup to -2.65 ns: its 64 new buffers were sized on
+  wire-load models (EST-0027), and once routed one ``buf_1`` drove 494 fF at
+  3.1 ns of slew. The repair now only sizes cells up, so that it creates no
+  net; it cannot insert a buffer where only a buffer would help.
 * A register resized by the repair has its clock net routed again (one clock
   pin at 223 ps against 150 ps at typical in run 008).
-* The trunk step cannot widen a stub beside a signal wire that the router
-  placed at minimum spacing to the tapered stub (one stub in run 009, four in
-  run 008).
+* A stub beside a signal wire that the router placed at minimum spacing to
+  the tapered stub (one in run 009, four in run 008) is now handled by
+  routing that net again around the widened stub. Run 011 had no such stub,
+  so that path of the routing stage has not yet run on this design.
 * The figures of run 006 in the results table above are the last whole
   sign-off with its own record; those of runs 008 and 009 are in their run
   records.

@@ -114,7 +114,7 @@ global_route -end_incremental -congestion_report_file $flow_dir/groute_congestio
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_pins *u_test?scan_select*/Q]
-repair_design -slew_margin 20 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_pins *u_test?scan_select*/Q]
 
@@ -131,69 +131,43 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/groute_congestion_buffers.rpt
 
+# antennas
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+
 # closing rounds on the final routes
-# A sized cell moves its pins and legalization its neighbours, so slew and
-# capacitance are repaired and the macro pins read once more on the new
-# routes, for at most three rounds that each end with an incremental
-# reroute, until a round changes nothing. In run 011, which had no such
-# round, a buf_1 (place9058) drove 367 fF against 300 fF after the last
-# reroute, and a macro data output 58 fF against 64 fF, which sign-off
-# extracted at 378 fF and 68.4 fF at the slow corner. The capacitance
-# margin is 20% here, as the slow corner's capacitance is 1.12 times the
-# nominal and the antenna repair still adds diodes.
-proc instance_masters {} {
-  set masters {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    lappend masters [$inst getName] [[$inst getMaster] getName]
-  }
-  return $masters
-}
+# A sized cell moves its pins, legalization its neighbours, and the antenna
+# diodes add load, so the macro pins and every standard-cell driver's
+# capacitance are read again on the final routes, and drivers sized up and
+# routed once more while any lies over, for at most three rounds. On run
+# 010's global route two macro pins were over the target after the antenna
+# repair, at up to 0.492 ns. In run 011, which read only the macro pins
+# here, a buf_1 (place9058) drove 367 fF against 300 fF after the last
+# reroute, and sign-off extracted 378 fF at the slow corner; the last
+# repair_design above therefore keeps a capacitance margin of 20%, for the
+# slow corner's 1.12 times the nominal and the diodes still to come. Only
+# cells are resized here: repair_design after a cell was resized by
+# replace_cell stopped with EST-0104 (inconsistent parasitics state) at
+# 1b6c98b and f13f0ab.
 for {set closing_round 1} {$closing_round <= 3} {incr closing_round} {
   estimate_parasitics -global_routing
-  set before [instance_masters]
-  unset_case_analysis [get_ports scan_en]
-  unset_case_analysis [get_pins *u_test?scan_select*/Q]
-  repair_design -slew_margin 20 -cap_margin 20
-  set_case_analysis 0 [get_ports scan_en]
-  set_case_analysis 0 [get_pins *u_test?scan_select*/Q]
   set macro_pins_left [macro_pins_over $macro_pin_target]
-  puts "closing round $closing_round: [llength $macro_pins_left] macro pins over the target"
+  set steps 0
   if {[llength $macro_pins_left] > 0} {
-    repair_macro_pin_drivers $macro_pin_target
+    incr steps [repair_macro_pin_drivers $macro_pin_target]
   }
-  if {[instance_masters] eq $before} {
-    puts "closing round $closing_round: no change"
+  incr steps [repair_capacitance_drivers]
+  puts "closing round $closing_round: [llength $macro_pins_left] macro pins over the target, $steps size steps"
+  if {$steps == 0} {
     break
   }
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $flow_dir/groute_congestion_closing.rpt
 }
-
-# antennas
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-
-# The antenna diodes add load, so the macro pins are read again and sized
-# while any lies over the target, for at most three rounds (on run 010's
-# global route, two pins after the antenna repair, at up to 0.492 ns).
-# repair_design is not run again here: after the antenna repair it stopped
-# with EST-0104 (inconsistent parasitics state) at 1b6c98b.
-for {set macro_pin_round 1} {$macro_pin_round <= 3} {incr macro_pin_round} {
-  estimate_parasitics -global_routing
-  set macro_pins_left [macro_pins_over $macro_pin_target]
-  puts "macro pin round $macro_pin_round: [llength $macro_pins_left] pins over the target"
-  if {[llength $macro_pins_left] == 0} {
-    break
-  }
-  repair_macro_pin_drivers $macro_pin_target
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $flow_dir/groute_congestion_macro_pins.rpt
-}
 estimate_parasitics -global_routing
 set macro_pins_left [macro_pins_over $macro_pin_target]
 if {[llength $macro_pins_left] > 0} {
-  error "[llength $macro_pins_left] macro pins over [format %.3f $macro_pin_target] ns after three rounds: $macro_pins_left"
+  error "[llength $macro_pins_left] macro pins over [format %.3f $macro_pin_target] ns after the closing rounds: $macro_pins_left"
 }
 check_antennas
 

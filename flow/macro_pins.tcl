@@ -87,3 +87,59 @@ proc repair_macro_pin_drivers {target} {
   }
   return $resized
 }
+
+# capacitance drivers
+# Standard-cell drivers over their capacitance limit on the current
+# parasitics, from OpenSTA's own report, each sized up one drive strength at
+# a time for at most four steps. Pads and macros are left out, as they
+# cannot be sized. Returns the number of size steps; a driver that no size
+# brings under its limit stops the stage.
+proc capacitance_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators -digits 4
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)} $line -> pin limit cap slack]} {
+      lappend pins [list $pin $limit $cap]
+    }
+  }
+  return $pins
+}
+
+proc repair_capacitance_drivers {} {
+  set steps 0
+  set misses {}
+  foreach entry [capacitance_violators] {
+    lassign $entry name limit cap
+    set pin [get_pins $name]
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set master [$inst getMaster]
+    if {[$master isPad] || [$master getType] eq "BLOCK"} {
+      continue
+    }
+    set count 0
+    while {$count < 4} {
+      set larger [next_drive [[$inst getMaster] getName]]
+      if {$larger eq {}} {
+        break
+      }
+      replace_cell [$inst getName] $larger
+      incr count
+      incr steps
+      if {[lsearch -exact -index 0 [capacitance_violators] $name] < 0} {
+        break
+      }
+    }
+    set left [lsearch -exact -index 0 [capacitance_violators] $name]
+    puts "capacitance driver $name: $cap pF against $limit pF, [[$inst getMaster] getName] ([expr {$left < 0 ? "met" : "still over"}])"
+    if {$left >= 0} {
+      lappend misses $name
+    }
+  }
+  puts "capacitance drivers: $steps size steps, [llength $misses] drivers over their limit"
+  if {[llength $misses] > 0} {
+    error "standard-cell drivers over their capacitance limit: [join $misses {, }]"
+  }
+  return $steps
+}
