@@ -11,50 +11,49 @@ standard cells, clocked at 133 MHz in the core and 50 MHz on the bus.
 ![routed layout](runs/layout.png)
 
 The design is not signed off. The RTL is frozen at 6562989. The flow runs
-from RTL to a sealed, filled GDS and the hand-off views. The clean-clone
-`make signoff` of run 009 (bf40b59, empty build folder, 8 threads) ended
-SIGNOFF FAIL, through two stale pending rows (gatesim and rtl, which pass)
-and through setup (-2.65 ns), which a repair on extracted wires had spoiled.
-The same run's routed database before that repair signs off with setup
-met (+0.045 ns) and hold met (+0.064 ns). It leaves one slew miss of 0.02 ns
-at a macro pin, two Metal2 spacing markers where the trunk step widened a
-stub of the core_clk trunk (also the one routing marker), and that trunk
-stub narrow. Equivalence, LVS, antennas, crossings, clocks, IR drop, the
-grid, power, fill density, the bench, gate-level simulation, the register
-comparison, coverage and mutants pass. The repair is switched off since
-555d294, and the route stage of run 010 at that commit wrote exactly that
-database again (runs/009). Every open item stands in `signoff/pending` with its
-figure.
+from RTL to a sealed, filled GDS and the hand-off views. The last complete
+clean-clone `make signoff` is run 011 (050d626, empty build folder,
+8 threads, 1 h 48 min): SIGNOFF FAIL with 25 checks passed. It has no
+routing marker, no DRC marker, no slew miss, setup met by 0.001 ns and hold
+by 0.072 ns, and the clock-trunk check passes; what fails is two capacitance
+misses (a `buf_1` at 378 fF against 300 fF and a macro data output at
+68.4 fF against 64 fF) and three pending rows that no longer failed. Those
+rows are gone since 152dd7a (`signoff/pending` is empty), and the
+capacitance misses are repaired at global route since 72a7b69; the
+clean-clone run of that state (run 012) is recorded in runs/ once it has
+ended. Equivalence, LVS, antennas, crossings, clocks, IR drop, the grid,
+power, fill density, the bench, gate-level simulation, the register
+comparison, coverage and mutants pass (runs/011).
 
 ## Targets and results
 
-The figures come from the sign-off of run 009 (bf40b59) unless the row
-names another run. "Before the repair" is the same run's routed database
-without the repair on extracted wires, which the flow now writes.
+The figures come from the clean-clone sign-off of run 011 (050d626) unless
+the row names another run.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| snoops answered without retry per bus clock, peak workload | at least 1.0 | 1.0 | bench `+test=workload`, run 009 |
-| testbench | all runs pass, under 40 s | 13 of 13 pass, 4.2 s of simulation | signoff bench, run 009 |
+| snoops answered without retry per bus clock, peak workload | at least 1.0 | 1.0 | bench `+test=workload`, run 011 |
+| testbench | all runs pass, under 40 s | 13 of 13 pass, 4.9 s of simulation | signoff bench, run 011 |
 | CI | about 20 minutes | 365 s in a clean clone with an empty HOME, 8 threads | `.ci/run`, 4d6734d |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 30 of 30, 18 of 20; survivor 92 proved to change no output, 94 undecided | signoff mutants, run 009, and `make mutant-proofs` at c2aced8 |
-| coverage | 90% of lines and branches | 98.3% lines, 97.4% branches | signoff coverage, run 009 |
-| standard cells | about 32,000 | 29,257 logic cells, 41,845 placed with buffers, ties, diodes and fill | signoff size, run 009 |
-| core and die | square core at 53%, die at most 5,354,596 um2 | core 1,526.88 x 1,527.12 um, die 2,314 x 2,314 um (5,354,596 um2), 60.4% at sign-off | signoff goals, run 009 |
-| setup, every mode, slow and fast corners | 0 or better | +0.045 ns at the slow corner before the repair; -2.65 ns (14 endpoints) after it | signoff slack, run 009 |
-| hold, every mode and corner | 0 or better | +0.064 ns before the repair, +0.067 ns after it (fast corner) | signoff slack, run 009 |
-| slew, capacitance and fanout | no miss but the output pads into the board load | before the repair 1 slew miss (0.617 ns against 0.595 ns at a macro pin); after it 12 slew and 4 capacitance misses (224 and 52 in run 006) | signoff electrical, run 009 |
-| mean clock arrival, slow corner | bus_clk at most 3.5 ns | core_clk 2.53 ns, bus_clk 1.96 ns; clock-pin slew 113 ps at typical | signoff clocks, run 009 |
-| detailed routing | no violation | one Metal2 spacing on the core_clk trunk after the trunk step (router: 0) | signoff routing, run 009 |
-| antennas | no violation | none | signoff antenna, run 009 |
-| static IR drop at the workload power | 1.6% (2% at 1.25 times) | VSS 0.64% (7.7 mV), VDD 0.43% (5.2 mV) | signoff ir, run 009 |
-| supply electromigration at 1.25 times the workload power | under 60% of the LEF DC limit | 46.9% of the limit, Metal1 rail | `make electromigration`, run 009 |
-| clock trunks, pad to first buffer level | twice minimum width, doubled vias | every via two-cut; 8 to 10 stubs widened after routing, 4 (run 008) and 1 (run 009) left at 0.2 um beside signal wires | route logs, runs 008 and 009 |
-| scan shift through every chain, final netlist | passes | 256 bits through each of four chains of 1,396 to 1,398 flip-flops | `make scan-shift`, run 009 |
-| power, workload | none | 77.1 mW | signoff power, run 009 |
-| DRC, LVS | clean, no waiver | LVS clean; DRC 2 markers (M2.b on the core_clk trunk), fill density and pad straps clean (138 in run 006) | signoff drc and lvs, run 009 |
-| register next states against the RTL | all pair and agree | 5,663 of 5,799 proved, the rest on random runs without difference | signoff rtl, run 009 |
-| gate-level bench, every netlist | passes | 16 runs, March C- on all ten macros on the final netlist among them | signoff gatesim, run 009 |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 30 of 30, 18 of 20; survivor 92 proved to change no output, 94 undecided | signoff mutants, run 011, and `make mutant-proofs` in run 011 |
+| coverage | 90% of lines and branches | 98.3% lines, 97.4% branches | signoff coverage, run 011 |
+| standard cells | about 32,000 | 29,257 logic cells, 41,697 placed with buffers, ties, diodes and fill | signoff size, run 011 |
+| core and die | square core at 53%, die at most 5,354,596 um2 | core 1,526.88 x 1,527.12 um, die 2,314 x 2,314 um (5,354,596 um2), 60.3% at sign-off | signoff goals, run 011 |
+| setup, every mode, slow and fast corners | 0 or better | +0.001 ns (func and bist, slow corner); shift +1.046 ns | signoff slack, run 011 |
+| hold, every mode and corner | 0 or better | +0.072 ns (fast corner) | signoff slack, run 011 |
+| slew, capacitance and fanout | no miss but the output pads into the board load | no slew miss (1 in run 009); 2 capacitance misses: `place9058` 377.7 fF against 300 fF, `gen_bank[7]` `A_DOUT[25]` 68.4 fF against 64 fF | signoff electrical, run 011 |
+| macro input slew in the macro's own measure, global route | at most 80% of 0.595 ns | 2,032 pins at or under 0.476 ns | `make macro-pins`, run 011 |
+| mean clock arrival, slow corner | bus_clk at most 3.5 ns | core_clk 2.52 ns, bus_clk 1.96 ns; clock-pin slew 110 ps at typical | signoff clocks, run 011 |
+| detailed routing | no violation | none | signoff routing, run 011 |
+| antennas | no violation | none | signoff antenna, run 011 |
+| static IR drop at the workload power | 1.6% (2% at 1.25 times) | VSS 0.63% (7.52 mV), VDD 0.43% (5.16 mV) | signoff ir, run 011 |
+| supply electromigration at 1.25 times the workload power | under 60% of the LEF DC limit | 46.8% of the limit, Metal1 rail | `make electromigration`, run 011 |
+| clock trunks, pad to first buffer level | twice minimum width, doubled vias | passes: 128 segments at twice the minimum width or more, 56 vias of two cuts or more, 8 stubs widened after routing | `make clock-trunk`, run 011 |
+| scan shift through every chain, final netlist | passes | 256 bits through each of four chains of 1,396 to 1,398 flip-flops | `make scan-shift`, run 011 |
+| power, workload | none | 77.0 mW | signoff power, run 011 |
+| DRC, LVS | clean, no waiver | LVS clean; DRC 0 markers (138 in run 006, 2 in run 009) | signoff drc and lvs, run 011 |
+| register next states against the RTL | all pair and agree | 5,663 of 5,799 proved, the rest on random runs without difference | signoff rtl, run 011 |
+| gate-level bench, every netlist | passes | 16 runs, March C- on all ten macros on the final netlist among them | signoff gatesim, run 011 |
 | Murphi models | each under five minutes | 168 s, 51 s and 62 s, no error | `make model`, c17fa21 |
 
 ## Documents
@@ -94,8 +93,9 @@ constraint that matches nothing, an illegal macro or an unconnected supply),
 `signoff run --early` on the placed database, and the floorplan check with its
 bad-input case. Other targets: `make synth`, `floorplan`, `scan`, `pdn`,
 `place`, `chains`, `cts`, `groute`, `route` (which also writes `eco.odb`,
-the repair on extracted wires), `finish`, `gds`, `views`, `views-case`,
-`pinout`, `pictures`, `bench`, `early`, `scan-shift`, `mutant-proofs`,
+the sizing repair on extracted wires), `finish`, `gds`, `views`, `views-case`,
+`pinout`, `pictures`, `bench`, `early`, `scan-shift`, `macro-pins`,
+`mutant-proofs`,
 `model`, and `make signoff`, which builds the GDS and the views and runs the
 whole sign-off and the project's own checks (`make signoff
 SIGNOFF_FLAGS=--record` also records the figures in `runs/signoff.csv`).
@@ -104,8 +104,9 @@ The project's own checks stand in where `signoff` does not measure, each
 with a bad input that must fail: the floorplan check
 (`tests/floorplan_check.tcl`), the scan shift simulation
 (`tests/scan_shift/`), the four-state Icarus simulation in which no control
-output is unknown after reset (`tests/four_state/`) the `bus_clk`
-insertion-delay check (`tests/insertion_delay.tcl`), the supply
+output is unknown after reset (`tests/four_state/`), the `bus_clk`
+insertion-delay check (`tests/insertion_delay.tcl`), the macro input slew
+check at global route (`tests/macro_pins/`), the supply
 electromigration check on the sign-off IR run's branch currents
 (`tests/electromigration/`), the clock-trunk check on the final database
 (`tests/clock_trunk/`), the read-back of every hand-off view
