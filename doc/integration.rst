@@ -6,9 +6,9 @@ Kanpur-SF is delivered as one flat, sealed and filled layout of ``kanpur_sf``,
 southeast corner of the core for the total-dose monitor that is added at
 assembly. These notes give what a board, package or assembly needs beyond the
 Kanpur-SF specification, interface and floorplan documents. The figures come
-from the final database of the clean-clone run 009 (``build/flow/final.odb``)
+from the final database of the clean-clone run 012 (``build/flow/final.odb``)
 and from the views written from it, unless a table names another run. That
-database is not signed off (see Limitations).
+database is signed off (SIGNOFF PASS, runs/012).
 
 Views
 -----
@@ -124,7 +124,7 @@ any of them passes.
    * - View
      - Reader
      - Checked
-     - Result on run 009
+     - Result on run 012
      - Spoiled copy, which fails
    * - ``kanpur_sf.gds``
      - KLayout
@@ -134,18 +134,18 @@ any of them passes.
    * - ``kanpur_sf.cdl``
      - KLayout SPICE reader
      - circuit ``kanpur_sf`` with nets VDD, VSS, IOVDD and IOVSS
-     - 64 pins, 115,005 instances
+     - 64 pins, 114,818 instances
      - top circuit renamed
    * - ``kanpur_sf.v``
      - OpenROAD, with the cell LEFs and the slow Liberty
      - links as ``kanpur_sf``
-     - 42,179 instances, 38,942 nets, 60 ports
+     - 42,021 instances, 38,891 nets, 60 ports
      - one buffer given an unknown cell
    * - ``kanpur_sf_pwr.v``
      - OpenROAD, as above
      - links, and every supply pin that a cell's LEF declares is on one of
        the four supply nets
-     - 64 ports, supply pins of all 42,179 instances connected
+     - 64 ports, supply pins of all 42,021 instances connected
      - one ``VDD`` pin left open
    * - ``kanpur_sf.lef``
      - OpenROAD, with the technology LEF
@@ -380,22 +380,22 @@ through the abutted I/O cells, fillers and corner cells of the pad ring.
      - Result
    * - core power at the workload
      - about 91 mW, 76 mA a rail (estimate)
-     - 77.1 mW (run 009)
+     - 77.1 mW (run 012)
    * - static IR drop, VDD, at the workload
      - 1.6% (19 mV)
-     - 0.43% (5.2 mV) at (1312.76, 1130.67) (run 009)
+     - 0.43% (5.16 mV) at (1312.76, 1130.67) (run 012)
    * - static IR drop, VSS, at the workload
      - 1.6% (19 mV)
-     - 0.64% (7.7 mV) at (684.24, 1731.24) (run 009)
+     - 0.63% (7.55 mV) at (684.24, 1731.24) (run 012)
    * - current in a core supply pad, 20 um strap
      - 16 mA (estimate)
      - 13 to 16 mA at 1.25 times the workload, against 180 mA allowed
    * - highest current density, grid segment, 1.25 times the workload
      - 60% of the technology LEF's DC limit
-     - 46.9%, Metal1 rail (run 009)
+     - 46.8%, Metal1 rail (run 012)
    * - highest current density, via, 1.25 times the workload
      - 60% of the technology LEF's DC limit
-     - 11.5%, TopVia2 (run 009)
+     - 11.5%, TopVia2 (run 012)
 
 Board loads and timing at the pins
 ----------------------------------
@@ -534,7 +534,8 @@ During shift ``rst_n`` stays high and ``spi_sck`` low.
 Limitations
 -----------
 
-* The design is not signed off.
+* The design is signed off by the project's sign-off (run 012); the own
+  checks listed in the README stand beside it.
 * The kit's extraction rules have no maximum or minimum model. The corners'
   wire capacitance is scaled from the nominal model by the factors that
   reproduce sign-off's extraction, and their wire resistance is nominal.
@@ -545,8 +546,6 @@ Limitations
 * The LVS netlist has been read back by KLayout's netlist reader only. It has
   not been compared with the GDS by the kit's LVS deck, and sign-off's LVS
   compares the GDS with the database instead.
-* The views of run 009 come from the database after the repair on extracted
-  wires, which misses setup by 2.65 ns. The database before the repair, which
-  the flow now writes, meets setup and hold and leaves one slew miss of
-  0.02 ns at a macro pin and two Metal2 spacing markers on the core_clk
-  trunk (see the README and ``signoff/pending``).
+* The views come from the signed-off database of run 012. Its worst setup
+  slack is +0.051 ns at the slow corner, on a path inside the recovery
+  logic.

@@ -18,3 +18,4 @@ run,commit or state,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count
 009-clean-clone,bf40b59 clean clone,sign-off (SIGNOFF FAIL: two stale pending rows and setup after the repair),-2.65,-12.01,0.067,0,2,2331729,60.4%
 010-no-repair-rounds,555d294 (route stage from run 009's global route),GDS (final.def identical to run 009 before the repair; sign-off as there),0.045,0.00,0.064,0,2,2331729,60%
 011-macro-pin-slew,050d626 clean clone,sign-off (SIGNOFF FAIL: 2 capacitance misses and three stale pending rows),0.001,0.00,0.072,0,0,2331729,60.3%
+012-signoff-pass,152dd7a clean clone,sign-off (SIGNOFF PASS: 28 passed),0.051,0.00,0.072,0,0,2331729,60.3%

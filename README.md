@@ -10,50 +10,41 @@ standard cells, clocked at 133 MHz in the core and 50 MHz on the bus.
 
 ![routed layout](runs/layout.png)
 
-The design is not signed off. The RTL is frozen at 6562989. The flow runs
-from RTL to a sealed, filled GDS and the hand-off views. The last complete
-clean-clone `make signoff` is run 011 (050d626, empty build folder,
-8 threads, 1 h 48 min): SIGNOFF FAIL with 25 checks passed. It has no
-routing marker, no DRC marker, no slew miss, setup met by 0.001 ns and hold
-by 0.072 ns, and the clock-trunk check passes; what fails is two capacitance
-misses (a `buf_1` at 378 fF against 300 fF and a macro data output at
-68.4 fF against 64 fF) and three pending rows that no longer failed. Those
-rows are gone since 152dd7a (`signoff/pending` is empty), and the
-capacitance misses are repaired at global route since 72a7b69; the
-clean-clone run of that state (run 012) is recorded in runs/ once it has
-ended. Equivalence, LVS, antennas, crossings, clocks, IR drop, the grid,
-power, fill density, the bench, gate-level simulation, the register
-comparison, coverage and mutants pass (runs/011).
+The design is signed off: the clean-clone `make signoff` of run 012
+(152dd7a, empty build folder, 8 threads) ended SIGNOFF PASS with 28 checks
+passed and none open, and every own check passed with its bad case failing
+(runs/012). The RTL is frozen at 6562989. The flow runs from RTL to a
+sealed, filled GDS and the hand-off views; `signoff/pending` is empty.
 
 ## Targets and results
 
-The figures come from the clean-clone sign-off of run 011 (050d626) unless
+The figures come from the clean-clone sign-off of run 012 (152dd7a) unless
 the row names another run.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| snoops answered without retry per bus clock, peak workload | at least 1.0 | 1.0 | bench `+test=workload`, run 011 |
-| testbench | all runs pass, under 40 s | 13 of 13 pass, 4.9 s of simulation | signoff bench, run 011 |
+| snoops answered without retry per bus clock, peak workload | at least 1.0 | 1.0 | bench `+test=workload`, run 012 |
+| testbench | all runs pass, under 40 s | 13 of 13 pass, 5.7 s of simulation | signoff bench, run 012 |
 | CI | about 20 minutes | 365 s in a clean clone with an empty HOME, 8 threads | `.ci/run`, 4d6734d |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 30 of 30, 18 of 20; survivor 92 proved to change no output, 94 undecided | signoff mutants, run 011, and `make mutant-proofs` in run 011 |
-| coverage | 90% of lines and branches | 98.3% lines, 97.4% branches | signoff coverage, run 011 |
-| standard cells | about 32,000 | 29,257 logic cells, 41,697 placed with buffers, ties, diodes and fill | signoff size, run 011 |
-| core and die | square core at 53%, die at most 5,354,596 um2 | core 1,526.88 x 1,527.12 um, die 2,314 x 2,314 um (5,354,596 um2), 60.3% at sign-off | signoff goals, run 011 |
-| setup, every mode, slow and fast corners | 0 or better | +0.001 ns (func and bist, slow corner); shift +1.046 ns | signoff slack, run 011 |
-| hold, every mode and corner | 0 or better | +0.072 ns (fast corner) | signoff slack, run 011 |
-| slew, capacitance and fanout | no miss but the output pads into the board load | no slew miss (1 in run 009); 2 capacitance misses: `place9058` 377.7 fF against 300 fF, `gen_bank[7]` `A_DOUT[25]` 68.4 fF against 64 fF | signoff electrical, run 011 |
-| macro input slew in the macro's own measure, global route | at most 80% of 0.595 ns | 2,032 pins at or under 0.476 ns | `make macro-pins`, run 011 |
-| mean clock arrival, slow corner | bus_clk at most 3.5 ns | core_clk 2.52 ns, bus_clk 1.96 ns; clock-pin slew 110 ps at typical | signoff clocks, run 011 |
-| detailed routing | no violation | none | signoff routing, run 011 |
-| antennas | no violation | none | signoff antenna, run 011 |
-| static IR drop at the workload power | 1.6% (2% at 1.25 times) | VSS 0.63% (7.52 mV), VDD 0.43% (5.16 mV) | signoff ir, run 011 |
-| supply electromigration at 1.25 times the workload power | under 60% of the LEF DC limit | 46.8% of the limit, Metal1 rail | `make electromigration`, run 011 |
-| clock trunks, pad to first buffer level | twice minimum width, doubled vias | passes: 128 segments at twice the minimum width or more, 56 vias of two cuts or more, 8 stubs widened after routing | `make clock-trunk`, run 011 |
-| scan shift through every chain, final netlist | passes | 256 bits through each of four chains of 1,396 to 1,398 flip-flops | `make scan-shift`, run 011 |
-| power, workload | none | 77.0 mW | signoff power, run 011 |
-| DRC, LVS | clean, no waiver | LVS clean; DRC 0 markers (138 in run 006, 2 in run 009) | signoff drc and lvs, run 011 |
-| register next states against the RTL | all pair and agree | 5,663 of 5,799 proved, the rest on random runs without difference | signoff rtl, run 011 |
-| gate-level bench, every netlist | passes | 16 runs, March C- on all ten macros on the final netlist among them | signoff gatesim, run 011 |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 30 of 30, 18 of 20; survivor 92 proved to change no output, 94 undecided | signoff mutants and `make mutant-proofs`, run 012 |
+| coverage | 90% of lines and branches | 98.3% lines, 97.4% branches | signoff coverage, run 012 |
+| standard cells | about 32,000 | 29,257 logic cells, 41,687 placed with buffers, ties, diodes and fill | signoff size, run 012 |
+| core and die | square core at 53%, die at most 5,354,596 um2 | core 1,526.88 x 1,527.12 um, die 2,314 x 2,314 um (5,354,596 um2), 60.3% at sign-off | signoff goals, run 012 |
+| setup, every mode, slow and fast corners | 0 or better | +0.051 ns (func and bist, slow corner), shift +1.128 ns; TNS 0 | signoff slack, run 012 |
+| hold, every mode and corner | 0 or better | +0.072 ns (fast corner) | signoff slack, run 012 |
+| slew, capacitance and fanout | no miss but the output pads into the board load | none (1 slew miss in run 009, 2 capacitance misses in run 011) | signoff electrical, run 012 |
+| macro input slew in the macro's own measure, global route | at most 80% of 0.595 ns | 2,032 pins at or under 0.476 ns | `make macro-pins`, run 012 |
+| mean clock arrival, slow corner | bus_clk at most 3.5 ns | bus_clk 1.96 ns (insertion at most 2.32 ns); clock-pin slew 113 ps at typical | signoff clocks and `make insertion-delay`, run 012 |
+| detailed routing | no violation | none | signoff routing, run 012 |
+| antennas | no violation | none | signoff antenna, run 012 |
+| static IR drop at the workload power | 1.6% (2% at 1.25 times) | VSS 0.63% (7.55 mV), VDD 0.43% (5.16 mV) | signoff ir, run 012 |
+| supply electromigration at 1.25 times the workload power | under 60% of the LEF DC limit | 46.8% of the limit, Metal1 rail; vias at most 11.5% (TopVia2) | `make electromigration`, run 012 |
+| clock trunks, pad to first buffer level | twice minimum width, doubled vias | passes: 133 segments at 0.4 um or wider, 62 vias, none single-cut | `make clock-trunk`, run 012 |
+| scan shift through every chain, final netlist | passes | 256 bits through each of four chains of 1,396 to 1,398 flip-flops | `make scan-shift`, run 012 |
+| power, workload | none | 77.1 mW | signoff power, run 012 |
+| DRC, LVS | clean, no waiver | LVS clean; DRC 0 markers (138 in run 006, 2 in run 009) | signoff drc and lvs, run 012 |
+| register next states against the RTL | all pair and agree | 5,663 of 5,799 proved, the rest on random runs without difference | signoff rtl, run 012 |
+| gate-level bench, every netlist | passes | 16 runs, March C- on all ten macros on the final netlist among them | signoff gatesim, run 012 |
 | Murphi models | each under five minutes | 168 s, 51 s and 62 s, no error | `make model`, c17fa21 |
 
 ## Documents
