@@ -29,14 +29,14 @@ Stages
      - ``flow/groute.tcl``
      - ``cts.odb``
      - ``groute.odb``, ``groute_congestion.rpt``
-     - 5.5 minutes
+     - 15.8 minutes in run 012
    * - ``route``
      - ``flow/route.tcl``, ``flow/eco.tcl``, ``flow/extract.tcl``,
        ``flow/trunk.tcl``
      - ``groute.odb``
      - ``route.odb``, ``eco.odb``, ``route_drc.rpt``, ``eco_drc.rpt``,
        ``route.spef``, ``eco_1.spef``
-     - 98.6 minutes in run 009: routing and antenna rounds about 50, two repair rounds about 45
+     - 47.6 minutes in run 012: routing, antenna rounds, extraction, one sizing round and its reroute
    * - ``finish``
      - ``flow/finish.tcl``
      - ``eco.odb``
@@ -366,42 +366,51 @@ merged GDS of the final database, before seal ring and fill.
 Results
 -------
 
-The figures of the whole sign-off run (run 006). Sign-off extracts the
-final database with OpenRCX and times each corner on its own, with 5%
-derates.
+The figures of the clean-clone sign-off run 012 (152dd7a), which passed.
+Sign-off extracts the final database with OpenRCX and times each corner on
+its own, with 5% derates.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Global route
+     - Flow's extraction after the repair round
      - Sign-off
-   * - WNS, slow corner
-     - -0.28 ns
-     - -3.68 ns
+   * - worst setup, slow corner
+     - +0.16 ns
+     - +0.05 ns
+     - +0.051 ns
    * - TNS
-     - -1.61 ns
-     - 442 of 12,420 endpoints miss
+     - 0
+     - 0
+     - 0
    * - worst hold
-     - 0.09 ns
-     - 0.043 ns
+     - +0.10 ns
+     - +0.07 ns
+     - +0.072 ns
    * - overflow, detailed-routing markers
      - 0
-     - 1
+     - 0
+     - 0
    * - utilization, keep-out included
      - not measured
-     - 60.0%
+     -
+     - 60.3%
    * - mean clock arrival, slow corner
      -
-     - ``core_clk`` 2.54 ns, ``bus_clk`` 1.94 ns
+     -
+     - ``core_clk`` 2.53 ns, ``bus_clk`` 1.95 ns
    * - wire length
      -
-     - 3.06 m
+     -
+     - 3.08 m
 
-Run times at 8 threads (run 006): floorplan, scan replacement and grid
-0.3 minutes, placement 1.1, chains 0.5, tree 0.8, global route 3.5, detailed
-route with three antenna rounds 32.7, finish 0.1, GDS 2.3. The sign-off
-run took 27 minutes, most of it in DRC.
+Run times at 8 threads (run 012): floorplan, scan replacement, grid,
+placement, chains and tree about 3 minutes, global route 15.8, routing
+stage 47.6, finish 0.1, GDS 2.3. The sign-off run took about 25 minutes,
+most of it in DRC. The first whole sign-off (run 006) read -3.68 ns of
+setup and 138 DRC markers; runs/ gives each step from there.
 
 .. list-table::
    :header-rows: 1
@@ -427,8 +436,6 @@ Limitations
   pin at 223 ps against 150 ps at typical in run 008).
 * A stub beside a signal wire that the router placed at minimum spacing to
   the tapered stub (one in run 009, four in run 008) is now handled by
-  routing that net again around the widened stub. Run 011 had no such stub,
-  so that path of the routing stage has not yet run on this design.
-* The figures of run 006 in the results table above are the last whole
-  sign-off with its own record; those of runs 008 and 009 are in their run
-  records.
+  routing that net again around the widened stub. Runs 011 and 012 had no
+  such stub, so that path of the routing stage has not yet run on this
+  design.

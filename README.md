@@ -34,7 +34,7 @@ the row names another run.
 | hold, every mode and corner | 0 or better | +0.072 ns (fast corner) | signoff slack, run 012 |
 | slew, capacitance and fanout | no miss but the output pads into the board load | none (1 slew miss in run 009, 2 capacitance misses in run 011) | signoff electrical, run 012 |
 | macro input slew in the macro's own measure, global route | at most 80% of 0.595 ns | 2,032 pins at or under 0.476 ns | `make macro-pins`, run 012 |
-| mean clock arrival, slow corner | bus_clk at most 3.5 ns | bus_clk 1.96 ns (insertion at most 2.32 ns); clock-pin slew 113 ps at typical | signoff clocks and `make insertion-delay`, run 012 |
+| mean clock arrival, slow corner | bus_clk at most 3.5 ns | core_clk 2.53 ns, bus_clk 1.95 ns (insertion at most 2.32 ns); clock-pin slew 113 ps at typical | signoff clocks and `make insertion-delay`, run 012 |
 | detailed routing | no violation | none | signoff routing, run 012 |
 | antennas | no violation | none | signoff antenna, run 012 |
 | static IR drop at the workload power | 1.6% (2% at 1.25 times) | VSS 0.63% (7.55 mV), VDD 0.43% (5.16 mV) | signoff ir, run 012 |
