@@ -129,3 +129,38 @@ items::
      - pass
    * - goals
      - die 5,354,596 um2 (at most 5,354,596); snoops per bus clock 1
+
+Hand-off checks
+---------------
+
+March C- through the BIST ports on the final netlist (sign-off gatesim,
+``final/test=bist``, from seeds 1 to 3 and all-ones)::
+
+  March C- passed on all ten macros after 8 polls
+  BENCH PASS
+
+Clock trunks on the final database (``make clock-trunk``)::
+
+  trunk core_core_clk of core_clk: 110 segments (Metal2 711.2 um, Metal3 193.6 um, Metal4 169.7 um, Metal5 5.8 um), narrowest 0.400 um on Metal3 at (1031.040, 319.200), 41 vias, 0 single-cut
+  trunk core_bus_clk of bus_clk: 15 segments (Metal2 105.4 um, Metal3 495.0 um, Metal5 14.4 um), narrowest 0.400 um on Metal3 at (1954.560, 1283.940), 10 vias, 0 single-cut
+  trunk u_core/bus_clock_root of bus_clk: 8 segments (Metal2 20.2 um, Metal3 120.4 um, Metal4 32.3 um), narrowest 0.400 um on Metal2 at (1486.080, 1384.320), 11 vias, 0 single-cut
+  PASS clock trunks: 3 nets, 133 segments at twice the minimum width or more, 62 vias of two cuts or more
+
+Electromigration at 1.25 times the workload power (``make
+electromigration``, on sign-off's IR run): worst 46.76% of the LEF limit on
+a Metal1 rail; worst vias by layer 3.44% (Via1 to Via4, VSS at
+(833.12, 1428.84)), 5.83% (TopVia1, VDD at (449.12, 1660.22)) and 11.45%
+(TopVia2, VSS at (1719.26, 1928.28)).
+
+Own checks, each with its bad case failing: ``bus_clk`` insertion 2.32 ns
+within 3.5 ns (0.5 ns limit and a slowed trunk fail), macro pins (234 pins
+over on drivers set back to strength 1), scan shift (256 bits through each
+of four chains; swapped scan inputs fail with 248 errors), four-state,
+electromigration (an overloaded segment fails at 284%), clock trunks (the
+trunk redrawn narrow fails with 195 misses), the read-back of every view
+(each spoiled copy fails) and the mutant 92 proofs.
+
+Views (``build/flow/views/``): GDS 119 MB, CDL 10.7 MB, Verilog netlists
+10.5 and 11.7 MB (with supplies), LEF 0.29 MB, Liberty 39 kB at each
+corner, SPEF 48.9 MB at each corner, SDC for func, shift and bist, and the
+pinout, which is the same as ``doc/pinout.csv``.
