@@ -14,9 +14,18 @@ Verdict::
   SIGNOFF PASS kanpur_sf: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 ``lock`` is not applicable in a clone without the locked limits beside it;
-the limits themselves are in ``signoff/`` and were compared there.
+the limits themselves are copied into ``signoff/``.
 
-Stage times: floorplan, scan, grid, placement, chains and tree about
+``signoff run signoff/kanpur_sf.toml --release --out build/signoff/release``
+on the same database, after ``make signoff``::
+
+  SIGNOFF PASS kanpur_sf: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+with the note ``the kit's extra rules were not run: this is a release of
+over 10,000 cells``. ``signoff lock`` in the project, beside the locked
+limits, read LOCK PASS.
+
+``make signoff`` exited 0 after 6,486 s (1 h 48 min) in all. Stage times: floorplan, scan, grid, placement, chains and tree about
 3 minutes; global route 948 s; detailed routing with the antenna rounds,
 the extraction, the repair round, its reroute and the trunk step 2,853 s;
 finish 7 s; GDS 136 s. Sign-off 1,451 s for its longest check (DRC).

@@ -13,8 +13,17 @@ standard cells, clocked at 133 MHz in the core and 50 MHz on the bus.
 The design is signed off: the clean-clone `make signoff` of run 012
 (152dd7a, empty build folder, 8 threads) ended SIGNOFF PASS with 28 checks
 passed and none open, and every own check passed with its bad case failing
-(runs/012). The RTL is frozen at 6562989. The flow runs from RTL to a
-sealed, filled GDS and the hand-off views; `signoff/pending` is empty.
+(runs/012). `signoff run signoff/kanpur_sf.toml --release` on the same
+database also ended SIGNOFF PASS (29 checks passed, the release bars and
+the recorded figures among them; its note says that the kit's extra DRC
+rules were not run, as the design has over 10,000 cells), and release 1.0
+is tagged `v1.0`. In the clone the lock check had no locked limits beside
+it and was not applicable; `signoff lock` in the project compares them
+(LOCK PASS at the release commit). The RTL
+is frozen at 6562989. The flow runs from RTL to a sealed, filled GDS and the
+hand-off views; `signoff/pending` is empty. Nothing is open against the
+specification; the known limits of the release are listed in
+`doc/integration.rst` (Limitations).
 
 ## Targets and results
 
