@@ -74,8 +74,7 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set congestion_report $flow_dir/groute_congestion.rpt
 file delete -force $congestion_report $flow_dir/groute_congestion_design.rpt $flow_dir/groute_congestion_timing.rpt \
-  $flow_dir/groute_congestion_final.rpt $flow_dir/groute_congestion_buffers.rpt $flow_dir/groute_congestion_closing.rpt \
-  $flow_dir/groute_congestion_macro_pins.rpt
+  $flow_dir/groute_congestion_final.rpt $flow_dir/groute_congestion_buffers.rpt $flow_dir/groute_congestion_closing.rpt
 global_route -congestion_report_file $congestion_report -congestion_iterations 100 -allow_congestion -verbose
 
 # repair on global-route parasitics
@@ -183,8 +182,7 @@ report_tns -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 foreach report [list $congestion_report $flow_dir/groute_congestion_design.rpt $flow_dir/groute_congestion_timing.rpt $flow_dir/groute_congestion_final.rpt \
-  $flow_dir/groute_congestion_buffers.rpt $flow_dir/groute_congestion_closing.rpt \
-  $flow_dir/groute_congestion_macro_pins.rpt] {
+  $flow_dir/groute_congestion_buffers.rpt $flow_dir/groute_congestion_closing.rpt] {
   if {[file exists $report] && [file size $report] > 0} {
     write_db $flow_dir/groute_congested.odb
     error "global routing left overflow, listed in $report"

@@ -49,36 +49,44 @@ proc next_drive {master_name} {
   return {}
 }
 
+# Sizes an instance up one drive strength at a time, for at most four
+# steps, while the command "over" (run at global level) is true. Returns
+# the number of steps and whether it is still over.
+proc size_up_while {inst over} {
+  set steps 0
+  while {[set still [uplevel #0 $over]] && $steps < 4} {
+    set larger [next_drive [[$inst getMaster] getName]]
+    if {$larger eq {}} {
+      break
+    }
+    replace_cell [$inst getName] $larger
+    incr steps
+  }
+  return [list $steps $still]
+}
+
+proc pin_slew_over {pin target} {
+  return [expr {[get_property $pin slew_max] > $target}]
+}
+
 proc repair_macro_pin_drivers {target} {
   set resized 0
   set misses {}
-  foreach pin [macro_pin_slews] {
-    set slew [get_property $pin slew_max]
-    if {$slew <= $target} {
-      continue
-    }
-    set net [get_nets -of_objects $pin]
-    set drivers [get_pins -of_objects $net -filter "direction == output"]
+  foreach entry [macro_pins_over $target] {
+    lassign $entry name slew
+    set pin [get_pins $name]
+    set drivers [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
     if {[llength $drivers] != 1} {
-      lappend misses "[get_full_name $pin] [format %.3f $slew] ns, [llength $drivers] drivers"
+      lappend misses "$name [format %.3f $slew] ns, [llength $drivers] drivers"
       continue
     }
     set inst [[sta::sta_to_db_pin [lindex $drivers 0]] getInst]
-    set before [format %.3f $slew]
-    set steps 0
-    while {$slew > $target && $steps < 4} {
-      set larger [next_drive [[$inst getMaster] getName]]
-      if {$larger eq {}} {
-        break
-      }
-      replace_cell [$inst getName] $larger
-      incr steps
-      incr resized
-      set slew [get_property $pin slew_max]
-    }
-    puts "macro pin [get_full_name $pin]: $before ns, [format %.3f $slew] ns with [[$inst getMaster] getName] ([$inst getName])"
-    if {$slew > $target} {
-      lappend misses "[get_full_name $pin] [format %.3f $slew] ns"
+    lassign [size_up_while $inst [list pin_slew_over $pin $target]] steps still
+    incr resized $steps
+    set after [get_property $pin slew_max]
+    puts "macro pin $name: [format %.3f $slew] ns, [format %.3f $after] ns with [[$inst getMaster] getName] ([$inst getName])"
+    if {$still} {
+      lappend misses "$name [format %.3f $after] ns"
     }
   }
   puts "macro pin drivers: $resized size steps, [llength $misses] pins over [format %.3f $target] ns"
@@ -107,39 +115,30 @@ proc capacitance_violators {} {
   return $pins
 }
 
+proc capacitance_over {name} {
+  return [expr {[lsearch -exact -index 0 [capacitance_violators] $name] >= 0}]
+}
+
 proc repair_capacitance_drivers {} {
-  set steps 0
+  set resized 0
   set misses {}
   foreach entry [capacitance_violators] {
     lassign $entry name limit cap
-    set pin [get_pins $name]
-    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set inst [[sta::sta_to_db_pin [get_pins $name]] getInst]
     set master [$inst getMaster]
     if {[$master isPad] || [$master getType] eq "BLOCK"} {
       continue
     }
-    set count 0
-    while {$count < 4} {
-      set larger [next_drive [[$inst getMaster] getName]]
-      if {$larger eq {}} {
-        break
-      }
-      replace_cell [$inst getName] $larger
-      incr count
-      incr steps
-      if {[lsearch -exact -index 0 [capacitance_violators] $name] < 0} {
-        break
-      }
-    }
-    set left [lsearch -exact -index 0 [capacitance_violators] $name]
-    puts "capacitance driver $name: $cap pF against $limit pF, [[$inst getMaster] getName] ([expr {$left < 0 ? "met" : "still over"}])"
-    if {$left >= 0} {
+    lassign [size_up_while $inst [list capacitance_over $name]] steps still
+    incr resized $steps
+    puts "capacitance driver $name: $cap pF against $limit pF, [[$inst getMaster] getName] ([expr {$still ? "still over" : "met"}])"
+    if {$still} {
       lappend misses $name
     }
   }
-  puts "capacitance drivers: $steps size steps, [llength $misses] drivers over their limit"
+  puts "capacitance drivers: $resized size steps, [llength $misses] drivers over their limit"
   if {[llength $misses] > 0} {
     error "standard-cell drivers over their capacitance limit: [join $misses {, }]"
   }
-  return $steps
+  return $resized
 }

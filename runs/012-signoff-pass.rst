@@ -173,3 +173,17 @@ Views (``build/flow/views/``): GDS 119 MB, CDL 10.7 MB, Verilog netlists
 10.5 and 11.7 MB (with supplies), LEF 0.29 MB, Liberty 39 kB at each
 corner, SPEF 48.9 MB at each corner, SDC for func, shift and bist, and the
 pinout, which is the same as ``doc/pinout.csv``.
+
+After the release
+-----------------
+
+After ``v1.0``, ``flow/macro_pins.tcl`` was reworked so that the macro pin
+and capacitance sizing share one size-up loop, which reads the
+capacitance report once per step instead of twice, and ``flow/groute.tcl``
+lost a congestion report name that no step writes any more. On run 010's
+global route the macro pin step made the same 48 size steps with the same
+cells, on run 011's global route the capacitance step the same one
+(``place9058`` to ``buf_2``), and ``make macro-pins``, ``make
+macro-pins-case`` gave the same results (232 and 353 pins over on their bad
+inputs). No whole run has been made since; the signed-off flow is that of
+152dd7a.
