@@ -1,0 +1,152 @@
+source [file dirname [info script]]/setup.tcl
+
+read_db $flow_dir/eco1_placed.odb
+set ::clock_tree_built 1
+read_constraints
+source [file dirname [info script]]/rc.tcl
+
+set block [ord::get_db_block]
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# nets to route again
+# Every signal net on a new, sized or removed cell loses its wires. The
+# clock trunks lose theirs too: the trunk step widened them after the
+# router's last call in 1.0, and the router stops on such wires when it
+# reads them back (DRT-0206), so they are routed again and widened again.
+set names [dict create]
+set file [open $flow_dir/eco1_cells.txt]
+foreach line [split [read $file] "\n"] {
+  if {$line ne ""} {
+    dict set names [lindex $line 0] 1
+  }
+}
+close $file
+set nets [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $names [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+set file [open $flow_dir/eco1_removed_nets.txt]
+foreach name [split [read $file] "\n"] {
+  set net [$block findNet $name]
+  if {$name ne "" && $net ne "NULL"} {
+    dict set nets $name $net
+  }
+}
+close $file
+foreach port_name {core_clk bus_clk} {
+  set pad_net [[$block findBTerm $port_name] getNet]
+  foreach iterm [$pad_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isPad]} {
+      set trunk [list [[[$iterm getInst] findITerm p2c] getNet]]
+    }
+  }
+  while {[llength $trunk] > 0} {
+    set trunk [lassign $trunk net]
+    dict set nets [$net getName] $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match sg13g2_mux2* [[[$iterm getInst] getMaster] getName]]} {
+        lappend trunk [[[$iterm getInst] findITerm X] getNet]
+      }
+    }
+  }
+}
+puts "eco routing: [dict size $nets] nets to route again"
+set file [open $flow_dir/eco1_nets.txt w]
+puts $file [join [lsort [dict keys $nets]] "\n"]
+close $file
+
+global_route -start_incremental
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $flow_dir/eco1_congestion.rpt
+detailed_route -output_drc $flow_dir/eco1_drc.rpt -droute_end_iter 30 -save_guide_updates -verbose 1
+
+set round 0
+while {[check_antennas] > 0 && $round < 3} {
+  repair_antennas sg13g2_antennanp
+  detailed_route -output_drc $flow_dir/eco1_drc.rpt -droute_end_iter 30 -save_guide_updates -verbose 1
+  incr round
+}
+check_antennas
+write_db $flow_dir/eco1_routed.odb
+
+# trunks widened again after the router's last call
+source [file dirname [info script]]/trunk.tcl
+if {[llength $trunk_blockers] > 0} {
+  set blockers [lsort -unique $trunk_blockers]
+  global_route -start_incremental
+  foreach net $blockers {
+    puts "clock trunk: routing [$net getName] again"
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  source [file dirname [info script]]/trunk.tcl
+  detailed_route -output_drc $flow_dir/eco1_drc.rpt -droute_end_iter 30 -save_guide_updates -verbose 1
+  source [file dirname [info script]]/trunk.tcl
+}
+check_antennas
+global_connect
+check_placement -verbose
+check_supply_pins
+
+# timing on the extracted wires
+# Extraction drops the router's patch shapes from the database that it
+# reads, so it runs on a copy in a session of its own.
+write_db $flow_dir/eco1_extract.odb
+set ::env(EXTRACT_DB) $flow_dir/eco1_extract.odb
+set ::env(EXTRACT_SPEF) $flow_dir/eco1.spef
+exec openroad -exit -no_init -threads $::env(FLOW_THREADS) [file dirname [info script]]/extract.tcl \
+  > $flow_dir/logs/extract_eco1.log 2>@1
+file delete $flow_dir/eco1_extract.odb
+set file [open $flow_dir/eco1.spef]
+set text [read $file]
+close $file
+foreach corner {slow fast} scale {1.12 0.88} {
+  set scaled [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+  if {$scaled eq $text} {
+    error "no C_UNIT line in $flow_dir/eco1.spef"
+  }
+  set file [open $flow_dir/eco1_$corner.spef w]
+  puts -nonewline $file $scaled
+  close $file
+  read_spef -corner $corner $flow_dir/eco1_$corner.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# keep-out stays empty
+set core [$block getCoreArea]
+set side [expr {[$core dx] / 4}]
+set keepout [list [expr {[$core xMax] - $side}] [$core yMin] [$core xMax] [expr {[$core yMin] + $side}]]
+lassign $keepout x0 y0 x1 y1
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {![[$inst getMaster] isPad] && [$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+    error "instance [$inst getName] lies in the keep-out"
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+set text [open $flow_dir/keepout.txt w]
+puts $text [lmap value $keepout {expr {$value / double($dbu)}}]
+close $text
+
+# views
+write_db $flow_dir/final.odb
+write_def $flow_dir/final.def
+write_verilog -include_pwr_gnd $flow_dir/final_lvs.v
+write_verilog $flow_dir/final.v
+report_design_area
