@@ -2,9 +2,10 @@ Kanpur-SF design review
 =======================
 
 The plan was reviewed against the requirements before design work, and a
-second time for protocol cases. Each row gives a failing case that the review
-showed, its severity, the fix that the specification now carries, and the test
-or run that covers it. Testbench runs are named by their ``+test`` argument
+second time for protocol cases. The plan of release 1.1 had its own review,
+whose rows are under Release 1.1. Each row gives a failing case that the
+review showed, its severity, the fix that the specification now carries, and
+the test or run that covers it. Testbench runs are named by their ``+test`` argument
 and are described in the Kanpur-SF verification plan.
 
 .. list-table::
@@ -194,3 +195,80 @@ and are described in the Kanpur-SF verification plan.
        the retry answer, held for eight bus clocks after the chip reset, since
        an INVAL sampled in the reset may follow a kill of its line.
      - ``+test=resets``
+
+Release 1.1
+-----------
+
+The first plan of release 1.1 kept an error that met ``log_clear`` in the
+same core cycle. Its review against the requirements showed the faults
+below, and the plan was rewritten as the Kanpur-SF specification now gives
+it. Rows E3 to E6 concern the ECO on the release 1.0 database and its
+sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Software reads ``LOG_STATUS`` and the entries, a scrub error then
+       enters ``LOG2``, and the ``log_clear`` of the next frame wipes it
+       unread. The window is the whole clearing frame, about 210 core
+       cycles, and not one cycle.
+     - serious
+     - The clear is a write of ``LOG_STATUS`` that empties the log only when
+       the written value equals ``LOG_STATUS`` in the core cycle in which it
+       takes effect. Any other value changes nothing, and software reads the
+       log again.
+     - ``+test=errorlog`` (an error of each kind between the read and the
+       clear)
+   * - E2
+     - A late response clears ``filter_enable`` between the read and the
+       write of a ``CONTROL`` read-modify-write, which 1.0 needed to set
+       ``log_clear``. The write sets it again on a directory that may lack
+       the late tenure's update.
+     - serious
+     - ``log_clear`` leaves ``CONTROL``. A written 1 sets ``filter_enable``
+       only together with ``filter_set`` (bit 3, reads 0).
+     - ``+test=errorlog`` (late response inside a ``CONTROL``
+       read-modify-write)
+   * - E3
+     - The frozen placement check and the ECO's goals fail on a correct
+       ECO. A filled start database has no free sites, a refill differs
+       around every change, and the antenna diodes are not in the cone.
+     - serious
+     - One named start database. Fillers are removed, the change is placed,
+       dead gates are removed, the changed nets are repaired, fillers are put
+       back, the changed nets are routed, antennas are repaired, and the die
+       is filled and sealed. Fillers and diodes are excepted by master, and
+       the goals count logic cells with an allowance.
+     - the ECO's sign-off configuration, frozen group and goals
+   * - E4
+     - Cases with one event at a time miss a waiting flag dropped in the
+       clearing cycle, and a gate-level run can shift the clear by one core
+       cycle, so that the 1.0 logic passes too.
+     - minor
+     - Cases with a waiting flag and with a full log. The testbench shows by
+       probing that the clear and the event meet in one cycle, and the cases
+       must fail on the 1.0 final netlist.
+     - ``+test=errorlog`` cases with a waiting flag and a full log; the
+       same-cycle probe check (``make log-clear-probe``); gate-level runs of
+       the ``errorlog`` cases on the 1.0 and 1.1 final netlists
+   * - E5
+     - Removing the dead gates removes 1.0 hold cells on paths into the
+       changed registers, and the copied cone brings none.
+     - minor
+     - Slew, capacitance and hold are repaired on the changed nets before
+       routing.
+     - the ECO's sign-off, hold at the fast corner
+   * - E6
+     - A resynthesis that read the unpatched RTL would change nothing and
+       still pass equivalence.
+     - minor
+     - The ECO's design is the patched RTL copy, so the RTL comparison is
+       made against release 1.1.
+     - the ECO's sign-off, rtl check against the patched RTL

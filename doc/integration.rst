@@ -473,7 +473,8 @@ From the board, start-up runs as follows.
 #. The core clears the directory (256 write slots, about 4 us) and raises
    ``rdy``.
 #. Software invalidates the eight caches and then sets ``filter_enable``
-   (bit 0 of ``CONTROL``, address 0x01) by an SPI write.
+   (bit 0 of ``CONTROL``, address 0x01) by an SPI write that also sets
+   ``filter_set`` (bit 3).
 
 ``test_mode`` and ``scan_en`` must stay low in operation. The functional
 timing holds ``scan_en`` at 0, and ``test_mode`` only allows scan mode.
@@ -491,7 +492,8 @@ the ``spi_sck`` domain.
    ``bist_pass``, bits 11:2 flag the failing macros (banks 0 to 7, then
    backups 0 and 1) and bits 23:16 give the first failing set.
 #. Write 0 to ``TEST``. The directory is cleared again and ``rdy`` rises.
-#. Set ``filter_enable`` again after invalidating the caches.
+#. Set ``filter_enable`` again after invalidating the caches, with
+   ``filter_set`` in the same write.
 
 Scan uses these pads. The chain order is written by the flow into
 ``build/scan/chains.txt``, with chains of 1,201 and 1,202 cells as the
@@ -530,6 +532,55 @@ high: a chip reset as above, an SPI write of 0x00000002 (``scan_mode``) to
 ``TEST`` whose status byte reads 0x01, and a read of ``TEST`` that returns
 0x00000002. ``bus_clk`` may then stop, and ``scan_en`` goes high for shift.
 During shift ``rst_n`` stays high and ``spi_sck`` low.
+
+Release 1.1
+-----------
+
+Release 1.1 changes two outcomes of the register block and is made as an ECO
+on the routed database of release 1.0. Nothing changes at the pins. The
+pinout, the ports of the abstract and of the timing models, the timing
+budgets, the modes, the scan chains and the clock tree are those of release
+1.0. ``make eco-views`` writes the views of the ECO's database with the same
+scripts into ``build/eco/flow/views/``. The figures in these notes are those
+of the release 1.0 database, and the ECO's database has its own sign-off.
+
+.. list-table:: Register changes
+   :header-rows: 1
+
+   * - Register
+     - Release 1.0
+     - Release 1.1
+   * - ``LOG_STATUS`` (0x08)
+     - read only
+     - read and write. A write empties the log and its lost count only if
+       the written value (all 32 bits) equals ``LOG_STATUS`` in the core
+       cycle in which the write takes effect. Any other value changes
+       nothing, and the status is normal in both cases.
+   * - ``CONTROL`` bit 16
+     - ``log_clear``, write 1 to empty the log
+     - reserved, reads 0 and ignores writes
+   * - ``CONTROL`` bit 0, ``filter_enable``
+     - loaded from the written value
+     - A written 0 clears it. A written 1 sets it only with ``filter_set``
+       (bit 3, reads 0) in the same write and otherwise leaves it as it is.
+
+Errors of the clearing cycle, and a late response or BIST failure waiting in
+its flag, enter the emptied log, and ``LOG0`` then holds the first of them. A late response still clears ``filter_enable`` against a
+``CONTROL`` write in the same cycle. Every other register outcome is that of
+release 1.0, ``counter_clear`` included.
+
+Software clears the error log as follows:
+
+#. Read ``LOG_STATUS`` and the entries that it counts.
+#. Write the value read back to ``LOG_STATUS``.
+#. Read ``LOG_STATUS`` and the entries again. A refused clear leaves the
+   entries already read in place, with the later errors behind them or in
+   the lost count. Handle those and write the new value.
+
+The Kanpur-SF interface gives the rule in full under Registers. Software
+written for release 1.0 must change in two places. Its ``log_clear`` writes
+now do nothing, and a write of 1 to ``filter_enable`` without ``filter_set``
+(for example 0x00000001 in place of 0x00000009) never enables the filter.
 
 Limitations
 -----------

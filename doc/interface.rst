@@ -1,8 +1,10 @@
 Kanpur-SF interface
 ===================
 
-This document gives what is seen at the pins and registers of ``kanpur_sf``.
-The behaviour behind it is in the Kanpur-SF specification.
+This document gives what is seen at the pins and registers of ``kanpur_sf``
+in release 1.1. The behaviour behind it is in the Kanpur-SF specification.
+Release 1.1 differs from release 1.0 only in how the error log is cleared and
+how ``filter_enable`` is set (see Registers). The pins are the same.
 
 Ports
 -----
@@ -228,7 +230,7 @@ in the ``spi_sck`` domain.
      - 0
    * - 0x08
      - ``LOG_STATUS``
-     - read
+     - read, write
      - 0
    * - 0x10 to 0x17
      - ``LOG0`` to ``LOG7``
@@ -251,11 +253,16 @@ in the ``spi_sck`` domain.
      - Function
    * - 0
      - ``filter_enable``
-     - answer filtered; cleared by every reset, by a late response and at a
-       BIST start
+     - answer filtered. A written 0 clears it, and a written 1 sets it only
+       together with ``filter_set``. Every reset, a late response and a BIST
+       start also clear it.
    * - 1
      - ``scrub_enable``
      - run the scrubber
+   * - 3
+     - ``filter_set``
+     - write 1 together with ``filter_enable`` 1 to set ``filter_enable``;
+       reads 0
    * - 7:4
      - ``scrub_rate``
      - one scrub read every ``2^(n+1)`` core cycles
@@ -263,11 +270,18 @@ in the ``spi_sck`` domain.
      - ``irq_enable``
      - one bit per log source 1 to 7 (bit 8 for source 1)
    * - 16
-     - ``log_clear``
-     - write 1 to empty the log and clear its overflow count; reads 0
+     -
+     - reserved, reads 0 and ignores writes (``log_clear`` in release 1.0)
    * - 17
      - ``counter_clear``
      - write 1 to clear every counter; reads 0
+
+Every ``CONTROL`` write loads ``scrub_enable``, ``scrub_rate`` and
+``irq_enable`` as written. Because a written 1 alone never sets
+``filter_enable``, a read-modify-write of ``CONTROL`` leaves it clear when a
+late response has cleared it between the read and the write. Software enables
+the filter with a write that has both bit 0 and bit 3 set and the other fields
+at the values that it wants.
 
 .. list-table:: ``STATUS``
    :header-rows: 1
@@ -385,6 +399,25 @@ tenure counter in bits 15:0. An empty entry reads zero.
 ``irq_n`` is low while the log holds an entry whose source has its
 ``irq_enable`` bit set.
 
+A write of ``LOG_STATUS`` empties the log and clears the lost count only if
+the written value, all 32 bits, equals ``LOG_STATUS`` in the core cycle in
+which the write takes effect. Any other value changes nothing. The write is
+acknowledged with the normal status in both cases, so the status byte does
+not show whether the log was emptied. An error of the clearing cycle, or a
+late response or BIST failure waiting in its flag, enters the emptied log as
+in any other cycle, and ``LOG0`` then holds the first of them.
+
+Software empties the log as follows:
+
+#. Read ``LOG_STATUS`` and the ``n`` entries that it counts, from ``LOG0``
+   up.
+#. Write the value read back to ``LOG_STATUS``.
+#. Read ``LOG_STATUS`` and the entries again. A refused clear leaves ``LOG0``
+   to ``LOG(n-1)`` as they were read, with the errors logged since behind
+   them or in the lost count. Software handles those errors and returns to
+   step 2 with the new value. Otherwise the log was emptied, and every entry
+   that it now holds was logged from the clearing cycle on.
+
 .. list-table:: Counters (32 bits, wrap)
    :header-rows: 1
 
@@ -431,6 +464,15 @@ A write to ``TEST`` takes effect at the rising edge of bit 40 and is always
 acknowledged. ``soft_reset`` written while scan mode is active stays clear
 and reads back 0.
 
+Changes from release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.0 ``LOG_STATUS`` was read only, and a write of it returned the
+error status. The log was emptied, whatever it held, by writing 1 to bit 16
+of ``CONTROL``. An error of that core cycle was lost, together with any late
+response or BIST failure waiting in its flag. A ``CONTROL`` write
+loaded ``filter_enable`` from bit 0, and bit 3 was unused.
+
 Requests that meet
 ------------------
 
@@ -466,11 +508,16 @@ Requests that meet
      - the clear wins; it also clears the most-entries field of ``PENDING``
    * - an SPI write of ``INJECT`` against the error being written
      - the SPI write wins
-   * - ``log_clear`` against a new error in the same cycle
-     - the clear wins and the new error is lost
+   * - a write of ``LOG_STATUS`` with its current value against a new
+       error in the same core cycle (a lookup error, or a late response or
+       BIST failure waiting in its flag)
+     - the value is compared with ``LOG_STATUS`` before the error is
+       counted, so the log is emptied and the error enters it as ``LOG0``.
+       In release 1.0 the clear (``CONTROL.log_clear``) won and the error
+       was lost.
    * - a late response clearing ``filter_enable`` against an SPI write of
        ``CONTROL`` in the same cycle
-     - the clear wins
+     - the clear wins, also against a write that carries ``filter_set``
    * - BIST start against traffic
      - tenures already in the FIFO are completed; later ones are answered
        alone (unfiltered, INVAL retried) until ``rdy`` rises after BIST exit

@@ -15,7 +15,10 @@ document.
 
 The RTL is frozen at commit 6562989, in which the status pads ``rdy`` and
 ``irq_n`` gained their own registers. The layout is built from that RTL, and
-any later change to it is made as an ECO on the routed database.
+any later change to it is made as an ECO on the routed database. Release 1.1
+is such an ECO. It changes how the error log is cleared and how
+``filter_enable`` is set (see Error log and Filter enable), and the pins,
+modes, scan chains and clock tree stay as in release 1.0.
 
 Structure
 ---------
@@ -509,9 +512,10 @@ is answered retry only for a parity error or an invalidate conflict (which the
 core retries too), with no answer for a processor's CASTOUT and the unfiltered
 answer otherwise, because the core may already have made its update. A late
 response while the core is open is logged once and clears ``filter_enable``,
-since its directory update may be missing. No response is expected to be
-late: at full bus rate the answers stay on time with the response written up
-to nine core cycles after the tenure leaves the FIFO.
+since its directory update may be missing. A ``CONTROL`` write in the same
+core cycle does not undo the clear (see Filter enable). No response is
+expected to be late: at full bus rate the answers stay on time with the
+response written up to nine core cycles after the tenure leaves the FIFO.
 
 The answer stage and its output register are cleared by the chip reset only.
 Their reset value is the retry answer, and for eight bus clocks after the
@@ -541,6 +545,50 @@ request that was raised while the core was in reset is never carried out
 late. An access that has no acknowledge by its status bits returns the error
 status and changes nothing. Test-control registers live in ``sf_test_ctrl`` in
 the ``spi_sck`` domain and are written directly.
+
+Error log
+~~~~~~~~~
+
+The error log keeps up to eight entries in arrival order and counts the
+errors that arrive while it is full, up to 65,535. It takes one entry per
+core cycle. A lookup error is logged in its own cycle. A late response or a
+BIST failure waits in a flag of its own until a cycle without a lookup error,
+and a waiting late response goes before a waiting BIST failure. The entry
+fields and sources are given in the Kanpur-SF interface under Registers.
+
+Software handles errors by reading ``LOG_STATUS`` and the entries, and then
+writing the value that it read back to ``LOG_STATUS``. The write empties the
+log only if that value still equals ``LOG_STATUS`` in the core cycle in which
+the write takes effect. An error logged after the read therefore refuses the
+clear and stays in the log, and software reads the log again. The errors of
+the clearing cycle itself, and those waiting in a flag, enter the emptied log
+as in any other cycle. With this sequence a clear never removes an entry
+that software has not read. The steps are given in the Kanpur-SF interface
+under Registers.
+
+In release 1.0 the log was emptied by ``CONTROL.log_clear`` whatever it held,
+and the errors of the clearing cycle and the waiting flags were dropped. An
+error logged after software had read ``LOG_STATUS`` was wiped unread. The
+window spanned at least the clearing frame, about 210 core cycles. Only a
+counter recorded such an error, where its kind has one, without its set or
+macro, so a set that had stopped filtering for a processor could not be
+traced.
+
+Filter enable
+~~~~~~~~~~~~~
+
+``filter_enable`` is cleared by every chip or filter reset, by a late
+response and at a BIST start, and a ``CONTROL`` write in the same core cycle
+does not undo the clear. A ``CONTROL`` write with bit 0 at 0 clears it. A
+write sets it only when bit 0 and ``filter_set`` (bit 3, which reads 0) are
+both 1, and a write with bit 0 at 1 alone leaves it as it is. Software changes
+the scrubber and interrupt fields by a read-modify-write of ``CONTROL``, and
+a late response between the read and the write then leaves ``filter_enable``
+clear, as it must stay until software has invalidated the caches.
+
+In release 1.0 every ``CONTROL`` write loaded ``filter_enable`` from bit 0.
+Such a read-modify-write enabled the filter again after a late response, on
+a directory that might lack the late tenure's update.
 
 Test control
 ------------
@@ -619,7 +667,8 @@ After a chip or filter reset ``filter_enable`` is clear and every tenure gets
 the unfiltered answer. The core clears the directory (256 write slots, about
 4 us), then raises ``rdy`` and opens to tenures. The lookup updates the
 directory from then on, whether filtering is enabled or not. Software
-invalidates the eight caches between ``rdy`` and setting ``filter_enable``.
+invalidates the eight caches between ``rdy`` and setting ``filter_enable``,
+which needs ``filter_set`` in the same write (see Filter enable).
 SPI accesses to core registers while the core is in reset return the error
 status and change nothing.
 
