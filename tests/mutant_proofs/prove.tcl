@@ -79,9 +79,28 @@ proc regs_script {check} {
     "write_rtlil miter.il"] "\n"]
 }
 
+# core_clk side: sf_lookup and sf_mbist, every macro cut to free read data in every cycle
+proc backup_script {lookup mbist check} {
+  global rtl root here
+  set sources [list $rtl/sf_sync.sv $rtl/sf_clock_gate.sv $root/tests/scan_shift/sg13g2_slgcp_1.v \
+    $rtl/sf_sram_256x48.sv $rtl/sf_sram_256x32.sv $rtl/sf_bank.sv $rtl/sf_merge.sv \
+    $rtl/sf_recover.sv $rtl/sf_scrub.sv $lookup $mbist $here/macro_cut.sv $check]
+  return [join [list \
+    "read_slang --top backup_check $sources" \
+    "hierarchy -top backup_check" \
+    "chformal -remove c:u_lookup.*" \
+    "proc; memory_map" \
+    "cutpoint w:u_lookup.u_recover.gen_entry*.word" \
+    "cutpoint -blackbox" \
+    "flatten; opt_clean" \
+    "zinit -all" \
+    "write_rtlil miter.il"] "\n"]
+}
+
 # one proof
 
-proc prove {name expect script top multiclock engine} {
+# a depth turns the proof into a bounded search, for bad cases whose failure lies deep
+proc prove {name expect script top multiclock engine {depth 0}} {
   global out only
   if {[llength $only] > 0 && $name ni $only} {
     return {}
@@ -97,8 +116,9 @@ proc prove {name expect script top multiclock engine} {
   if {$broken} {
     return [list $name $expect error 0 "yosys failed, see $dir/miter.log"]
   }
+  set mode [expr {$depth > 0 ? "mode bmc\ndepth $depth" : "mode prove"}]
   write_text [file join $dir prove.sby] [join [list \
-    {[options]} "mode prove" "multiclock $multiclock" "" \
+    {[options]} $mode "multiclock $multiclock" "" \
     {[engines]} $engine "" \
     {[script]} "read_rtlil miter.il" "hierarchy -top $top" "" \
     {[files]} [file join $dir miter.il]] "\n"]
@@ -146,6 +166,32 @@ set check [edited $dir $here/regs_check.sv [list [list \
   "assume (request_write || first_data == second_data);"]]]
 lappend results [prove regs_bad fail [regs_script $check] regs_check on "abc pdr"]
 
+lappend results [prove backup_94 pass [backup_script $rtl/sf_lookup.sv $rtl/sf_mbist.sv $here/backup_check.sv] backup_check off "abc pdr"]
+
+# lookups selected in read slots reach the check stage right after a write slot
+set dir [file join $out backup_bad]
+file mkdir $dir
+set lookup [edited $dir $rtl/sf_lookup.sv [list [list \
+  "  assign select_slot = write_slot && !clearing;" \
+  "  assign select_slot = !write_slot && !clearing;"]]]
+lappend results [prove backup_bad fail [backup_script $lookup $rtl/sf_mbist.sv $here/backup_check.sv] backup_check off "abc pdr"]
+
+# the march takes the macros while a lookup may still be in the pipeline
+set dir [file join $out backup_undrained]
+file mkdir $dir
+set mbist [edited $dir $rtl/sf_mbist.sv [list [list \
+  "          end else if (drained && !tenure_valid) begin" \
+  "          end else if (!tenure_valid) begin"]]]
+lappend results [prove backup_undrained fail [backup_script $rtl/sf_lookup.sv $mbist $here/backup_check.sv] backup_check off "abc bmc3" 60]
+
+# a tenure that reaches the lookup while the macros are in BIST
+set dir [file join $out backup_open]
+file mkdir $dir
+set check [edited $dir $here/backup_check.sv [list [list \
+  "    assume (!tenure_valid || bist_state <= 4'd1);" \
+  "    assume (!tenure_valid || 1'b1);"]]]
+lappend results [prove backup_open fail [backup_script $rtl/sf_lookup.sv $rtl/sf_mbist.sv $check] backup_check off "abc bmc3" 60]
+
 # summary
 
 set failed 0
@@ -160,7 +206,7 @@ foreach result $results {
     set mark WRONG
     set failed 1
   }
-  puts [format "%-9s expected %-4s got %-5s %5d s  %s  %s" $name $expect $verdict $seconds $mark $note]
+  puts [format "%-16s expected %-4s got %-5s %5d s  %s  %s" $name $expect $verdict $seconds $mark $note]
 }
 if {$failed} {
   puts "MUTANT PROOFS FAIL"
