@@ -11,6 +11,7 @@ all: place
 include flow/flow.mk
 include flow/views.mk
 include flow/eco1.mk
+include tests/log_clear/log_clear.mk
 include tests/four_state/four_state.mk
 include tests/insertion.mk
 include tests/macro_pins/macro_pins.mk

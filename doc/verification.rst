@@ -432,8 +432,8 @@ reason.
      - 14 of 20
      - 18 of 20
 
-Two mutants of the default draw survive, both in control logic. One is
-proved to change no output, and the other is undecided.
+Two mutants of the default draw survive, both in control logic. Both are
+proved to change no output, mutant 94 under one stated assumption.
 
 .. list-table::
    :header-rows: 1
@@ -444,13 +444,12 @@ proved to change no output, and the other is undecided.
        read frame, not only at edges 16 to 47
      - proved to change no output (below)
    * - 94, ``sf_lookup``: ``A_REN`` of backup macro 0 held high in write slots
-     - undecided. The macro then writes through, so its ``A_DOUT`` differs
-       after a write slot until its next read. No test catches it, and the
-       proof below does not reach it.
+     - proved to change no output (below), assuming that no tenure reaches
+       the lookup while the BIST sequence runs
 
-``tests/mutant_proofs/prove.tcl`` writes the mutated copy of the RTL and
-proves it with SymbiYosys (``abc pdr``) against the RTL, both starting from
-all-zero states with free inputs. Mutant 92 is proved in two parts:
+``tests/mutant_proofs/prove.tcl`` proves both mutants with SymbiYosys from
+all-zero states with free inputs. Mutant 92 is proved against the RTL in two
+parts:
 
 * The ``spi_sck`` side, ``sf_spi_shift`` with ``sf_test_ctrl`` wired as in
   ``sf_spi`` and ``sf_core`` (``spi_pair.sv``): ``spi_miso``, the request,
@@ -467,7 +466,7 @@ other part drives, so the two parts together show that every output of the
 mutated chip equals the RTL's. Each part has a bad case that must fail: the
 write data register shifting past bit 40 of a write frame, and copies of
 ``sf_regs`` that agree only in read requests. ``tclsh
-tests/mutant_proofs/prove.tcl`` runs all four from the project root, writes
+tests/mutant_proofs/prove.tcl`` runs all eight from the project root, writes
 ``build/mutant_proofs`` and ends with ``MUTANT PROOFS PASS`` when each case
 gives its expected result.
 
@@ -494,16 +493,56 @@ gives its expected result.
      - fail
      - fail at step 5
      - 5 s
+   * - ``backup_94``
+     - pass
+     - pass
+     - 15 to 25 s
+   * - ``backup_bad``
+     - fail
+     - fail at step 3
+     - 6 s
+   * - ``backup_undrained``
+     - fail
+     - fail at step 38
+     - 12 s
+   * - ``backup_open``
+     - fail
+     - fail at step 40
+     - 12 s
 
-Mutant 94 was tried in the same way on ``sf_core`` with the macros reduced
-to their read register, which returns a free word on each read, the same in
-both designs, and with every macro input compared. The clock domains other
-than ``core_clk`` were cut out, with their inputs compared and their outputs
-shared. ``abc pdr`` did not finish in 40 minutes, and k-induction to depth 8
-fails on unreachable states in which the BIST runs while a lookup is in the
-pipeline. With the bus receiver cut out the proof also admits tenures during
-the BIST, which the real receiver holds off once the core is closed and
-drained. The mutant stays a survivor, and the bars are met without it.
+Mutant 94 changes no write. The SRAM model writes the same word whatever
+``A_REN`` is, and with ``A_REN`` high it shows the written word on ``A_DOUT``
+instead of keeping the last read word. The mutant therefore differs from the
+RTL only in ``A_DOUT`` of backup macro 0, from a write until the next read.
+That output is sampled only by ``backup_read_register[0]``, which is loaded in
+every cycle and read by:
+
+* the backup parity check and ``both_failed`` of banks 0 to 3, used only
+  with ``l2_lookup_valid``;
+* the repair registers of banks 0 to 3, loaded in every cycle and used only
+  in the repair write at L3 (``l3_apply_repair``);
+* the BIST fail flag of macro 8, loaded only with ``bist_compare``.
+
+No output reads these registers combinationally. When every use finds data
+sampled in the cycle after a read of the macro, both designs hold equal
+values in every register that is used, and by induction their outputs are
+equal in every cycle. This last step rests on the fan-out listed above and is
+not mechanized. ``backup_check.sv`` proves the condition on the RTL alone,
+for ``sf_lookup`` and ``sf_mbist`` wired as in ``sf_core`` with free inputs.
+All ten macros are replaced by blackboxes whose read data are free in every
+cycle (``macro_cut.sv``), and the pending-table words behind their clock
+gates are free as well. The bus receiver is replaced by one assumption: no
+tenure reaches the lookup from the cycle in which ``sf_mbist`` leaves its
+closing state until it is idle again. The receiver stops accepting tenures
+within three ``bus_clk`` cycles after ``core_open`` falls, so at the
+specified clocks the last tenure reaches the core about 12 core cycles after
+the close, while ``sf_mbist`` waits at least 33 cycles and for a drained,
+empty FIFO. This rests on the clock ratio, which the proof does not cover.
+The bad cases select lookups in read slots, start the march while a lookup is
+still in the pipeline, and drop the assumption. The last two fail only after
+about 40 cycles, so they use a bounded search (``abc bmc3``, 60 steps).
+The sign-off tool takes no outside proof, so its mutant check still lists
+94 as a survivor, and the bars are met without it.
 
 Three mutants change the pins only in cases that random traffic does not
 reach, and two directed cases of the recovery run catch them.
@@ -559,3 +598,77 @@ Not covered
   chain ends that scan mode puts on the ``snp_en`` pads depend on the layout,
   so the bench does not compare them, and the scan shift simulation of the
   Kanpur-SF scan document checks them instead.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the error log clear and the setting of ``filter_enable``
+(Kanpur-SF interface, Registers). Its testbench and reference model are the
+1.0 files with the patch ``eco/release_1_1.patch`` applied, in the copy that
+``make eco-src`` writes to ``build/eco/src``. The reference model gains a
+register model: the ``CONTROL`` fields with the 1.1 rule for
+``filter_enable``, and the log in arrival order with its saturating lost count
+and the ``LOG_STATUS`` value. Every write that enables the filter in the
+other runs carries ``filter_set``, and every log clear writes back the
+``LOG_STATUS`` value that was read.
+
+A late response does not occur at the specified clocks (Not covered). The
+1.1 bench makes one by stopping ``core_clk`` for a few bus cycles on its own
+grid of edges, so that a tenure's answer reaches the answer stage too late.
+The sign-off clock check still finds the specified periods in every run.
+
+The run ``+test=errorlog`` holds these cases, each checked against the
+reference model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Review row
+   * - a tag parity error (``INJECT``), a backup parity error, both, an
+       address parity error and a late response, each logged between the
+       read of ``LOG_STATUS`` and the clearing write: the clear is refused,
+       and the entries read stay with the new one behind them
+     - E1
+   * - a full log whose clear is stale in the lost count only (8 entries,
+       3 lost when read, 4 at the write), and a clear written with 0xFFFE
+       lost that meets 0xFFFF: both refused
+     - E1, E4
+   * - a saturated log (0xFFFF lost) cleared with an error in between:
+       the count no longer moves, so the clear is taken
+     - E1
+   * - the clear swept over the core cycle of an address parity error
+       (offsets 1 to 7), a tag parity error planted with ``INJECT`` (2 to 8)
+       and a late response (-1 to 3): every pass is either refused with the
+       event appended or cleared with the event in ``LOG0``, and each window
+       holds both outcomes
+     - E4
+   * - the same sweeps of an address parity error and of a tag parity error
+       with a late response waiting in its flag
+     - E4
+   * - a late response between the read and the write of a ``CONTROL``
+       read-modify-write leaves ``filter_enable`` clear; ``filter_set`` with
+       bit 0 sets it; bit 0 alone leaves it set or clear as it was; bit 0
+       written as 0 clears it; bit 16 written as 1 changes nothing and reads
+       0; a write with ``filter_set`` against a late response (offsets -1 to
+       2) leaves it clear
+     - E2
+
+The bench may not look inside ``dut``, so the same-cycle meeting that E4 asks
+for is shown by a probe in a second top-level module
+(``tests/log_clear/log_clear_probe.sv``). It watches the clearing write take
+effect in ``sf_regs`` together with the lookup's log request, the waiting
+flags and the late response, counts the clears that met each kind of event
+in one core cycle, and fails when a required count is zero. The names that
+it reads are given per view: the RTL (``rtl_names.svh``) and a netlist written
+by OpenROAD (``flat_names.svh``). ``make eco-log-clear`` runs the errorlog run
+with the probe on the 1.1 RTL and on the ECO's final netlist, where it must
+pass, and on the 1.0 RTL and the 1.0 final netlist, where it must fail. On
+1.0 the write of ``LOG_STATUS`` is refused with the error status and the log
+is never emptied, so the first case already fails there.
+
+Two events of the table cannot be made from the pins: a BIST failure, for
+the reason given under Not covered, and log source 6, which needs four held
+sets at a chosen phase. The probe counts BIST failures that meet a clear but
+does not require one, so the same-cycle meeting of a clear with a BIST
+failure stays untested.

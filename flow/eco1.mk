@@ -13,7 +13,7 @@ SRAMS ?= RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 # out, and -o keeps make from building the ECO's databases as 1.0 stages.
 ECO_SUBMAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) -o $(ECO_FLOW)/final.odb
 
-.PHONY: eco-src eco-synth eco-cone eco-place eco-route eco-gds eco-views eco-checks eco-frozen-list eco-clean
+.PHONY: eco-src eco-synth eco-cone eco-place eco-route eco-gds eco-views eco-checks eco-frozen-list eco-log-clear eco-clean
 
 ifneq ($(FLOW_DIR),$(ECO_FLOW))
 
@@ -33,9 +33,11 @@ $(ECO_DIR)/src/stamp: $(FLOW_STAMPS)/eco_src.sha1
 	patch -d $(ECO_DIR)/src -p1 --no-backup-if-mismatch < $(ECO_PATCH)
 	touch $@
 
-# resynthesis with the 1.0 settings
-STAMP_INPUTS_eco_synth = $(STAMP_INPUTS_eco_src) $(FLOW_SDC) flow/config.mk
-$(ECO_DIR)/synth.v: $(FLOW_STAMPS)/eco_synth.sha1 $(ECO_DIR)/src/stamp
+# resynthesis with the 1.0 settings, redone when the patched RTL changes
+# and not for a change of the testbench
+STAMP_INPUTS_eco_synth = $(ECO_RTL) $(FLOW_SDC) flow/config.mk
+$(FLOW_STAMPS)/eco_synth.sha1: $(ECO_DIR)/src/stamp
+$(ECO_DIR)/synth.v: $(FLOW_STAMPS)/eco_synth.sha1 | $(ECO_DIR)/src/stamp
 	mkdir -p $(ECO_DIR)/logs
 	$(FLOW_PIN) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_DIR=$(ECO_DIR) \
 	  NUM_CORES=$(FLOW_THREADS) FLOW_SDC=$(abspath $(FLOW_SDC)) VERILOG_FILES="$(abspath $(ECO_RTL))" clean_synth synth \
@@ -89,6 +91,7 @@ eco-views: $(ECO_FLOW)/final.gds
 eco-checks: $(ECO_FLOW)/final.gds $(SCAN_DIR)/chains.txt eco-views
 	mkdir -p $(ECO_DIR)/scan
 	cp $(SCAN_DIR)/chains.txt $(ECO_DIR)/scan/chains.txt
+	status=0; \
 	$(ECO_SUBMAKE) -o $(ECO_FLOW)/final.gds -o $(ECO_DIR)/scan/chains.txt -k \
 	  SCAN_DIR=$(ECO_DIR)/scan FOUR_STATE_DIR=$(ECO_DIR)/four_state FOUR_STATE_RTL="$(ECO_RTL)" \
 	  FOUR_STATE_CASE_FILE=$(ECO_DIR)/src/rtl/sf_bus_rx.sv \
@@ -97,7 +100,25 @@ eco-checks: $(ECO_FLOW)/final.gds $(SCAN_DIR)/chains.txt eco-views
 	  EM_DIR=$(ECO_DIR)/em EM_RUN=build/signoff/kanpur_sf_eco1 \
 	  TRUNK_DIR=$(ECO_DIR)/trunk TRUNK_DB=$(ECO_FLOW)/final.odb \
 	  insertion-delay insertion-delay-case macro-pins macro-pins-case scan-shift scan-shift-case \
-	  four-state four-state-case electromigration electromigration-case clock-trunk clock-trunk-case views-case
+	  four-state four-state-case electromigration electromigration-case clock-trunk clock-trunk-case views-case \
+	  || status=1; \
+	$(MAKE) eco-log-clear || status=1; \
+	exit $$status
+
+# The errorlog run with the same-cycle probe passes on the 1.1 RTL and on
+# the ECO's final netlist, and must fail on the 1.0 RTL and on the 1.0 final
+# netlist.
+ECO_LOG_CLEAR = $(MAKE) --no-print-directory log-clear-probe LOG_CLEAR_SRC=$(ECO_DIR)/src
+ECO_FLAT_NAMES = LOG_CLEAR_NAMES=tests/log_clear/flat_names.svh
+
+eco-log-clear: $(ECO_DIR)/src/stamp $(ECO_FLOW)/final.odb $(FLOW_DIR)/final.odb
+	$(ECO_LOG_CLEAR) LOG_CLEAR_DIR=$(ECO_DIR)/log_clear/rtl_1_1
+	$(ECO_LOG_CLEAR) LOG_CLEAR_DIR=$(ECO_DIR)/log_clear/final_1_1 LOG_CLEAR_DESIGN=$(ECO_FLOW)/final.v $(ECO_FLAT_NAMES)
+	if $(ECO_LOG_CLEAR) LOG_CLEAR_DIR=$(ECO_DIR)/log_clear/rtl_1_0 LOG_CLEAR_RTL=rtl; then \
+	  echo "the errorlog run passed on the 1.0 RTL"; exit 1; fi
+	if $(ECO_LOG_CLEAR) LOG_CLEAR_DIR=$(ECO_DIR)/log_clear/final_1_0 LOG_CLEAR_DESIGN=$(FLOW_DIR)/final.v $(ECO_FLAT_NAMES); then \
+	  echo "the errorlog run passed on the 1.0 final netlist"; exit 1; fi
+	echo "ECO LOG CLEAR PASS: passes on 1.1, fails on 1.0"
 
 endif
 

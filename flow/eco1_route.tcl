@@ -63,19 +63,32 @@ set file [open $flow_dir/eco1_nets.txt w]
 puts $file [join [lsort [dict keys $nets]] "\n"]
 close $file
 
-global_route -start_incremental
+# guides
+# A database read from disk holds the guides of the 1.0 routing but no
+# global routing state, so global_route -start_incremental changes nothing
+# there, and the new nets of the first run were left without guides and
+# wires. A full global route with the 1.0 settings gives every net a guide,
+# and the detailed router keeps the wires that are still in place.
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental -congestion_report_file $flow_dir/eco1_congestion.rpt
+set_global_routing_layer_adjustment Metal2 0.65
+global_route -congestion_report_file $flow_dir/eco1_congestion.rpt -congestion_iterations 100 -verbose
 detailed_route -output_drc $flow_dir/eco1_drc.rpt -droute_end_iter 30 -save_guide_updates -verbose 1
 
+# antennas
+# The fillers went back before routing, so they leave the diodes no free
+# site: they are taken out around each repair and placed again.
+set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set round 0
 while {[check_antennas] > 0 && $round < 3} {
+  remove_fillers
   repair_antennas sg13g2_antennanp
+  filler_placement $fillers
+  global_connect
   detailed_route -output_drc $flow_dir/eco1_drc.rpt -droute_end_iter 30 -save_guide_updates -verbose 1
   incr round
 }
@@ -100,6 +113,18 @@ check_antennas
 global_connect
 check_placement -verbose
 check_supply_pins
+
+# every net with two pins or more has wires
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && ![$net isSpecial] && [$net getWire] eq "NULL"
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted] > 0} {
+  error "[llength $unrouted] nets have no wires, first [lrange $unrouted 0 4]"
+}
 
 # timing on the extracted wires
 # Extraction drops the router's patch shapes from the database that it
