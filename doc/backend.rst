@@ -424,6 +424,65 @@ setup and 138 DRC markers; runs/ gives each step from there.
    * - keep-out
      - 381.78 um square
 
+Release 1.1 ECO
+---------------
+
+Release 1.1 is made on the 1.0 final database as a functional ECO, and the
+1.0 stages above stay as they are. ``make eco-gds`` runs the steps below from
+``flow/eco1.mk`` in ``build/eco``, and each step saves its own database.
+
+#. ``eco-src``: ``rtl/`` and ``tb/`` are copied to ``build/eco/src`` and
+   ``eco/release_1_1.patch`` is applied to the copy.
+#. ``eco-synth``: the patched RTL is synthesized with the 1.0 settings
+   (``flow/config.mk``, 8 threads). Only the patched RTL decides whether this
+   step runs again, so a testbench change leaves the layout alone.
+#. ``eco-cone``: both netlists are flattened with the database's hierarchy
+   separator, and ``flow/eco_cone.py`` compares them endpoint by endpoint.
+   An endpoint is a data pin of a register, clock gate, macro or pad, or a
+   pin outside the changed modules that their logic drives. Each endpoint's
+   logic is written for both releases over the same stable sources (register
+   outputs, macros, pads, ports and the logic of unchanged modules), and
+   yosys proves which pairs are equal. Registers that synthesis left unnamed
+   are matched by their output net. A register or endpoint found in one
+   netlist only stops the step, since the change must add no flip-flop. The
+   fan-in cones of the endpoints that differ are written out without their
+   synthesis buffers, as ``build/eco/cone.tcl``, with a report in
+   ``cone.rpt``.
+#. ``eco-place`` (``flow/eco1_place.tcl``): the 1.0 final database is read and
+   its fillers removed (``eco1_start.odb``, the named start). The cone's
+   cells are created, their sources found by cell and pin name, the changed
+   endpoints connected to the new logic, and the new cells placed at the
+   centre of their placed neighbours and legalized with every other cell
+   locked (``eco1_inserted.odb``). The 1.0 logic that fed only the changed
+   endpoints is then removed, walking back from their old nets
+   (``eco1_removed.odb``). Slew, capacitance and hold are repaired with every
+   other net held by dont_touch, the repaired cells legalized with the rest
+   locked, and the fillers put back (``eco1_placed.odb``).
+#. ``eco-route`` (``flow/eco1_route.tcl``): the nets of new, repaired and
+   removed cells and the clock trunks lose their wires. A database read from
+   disk has no global routing state, so ``global_route -start_incremental``
+   does nothing there, and the first runs left the new nets without guides
+   or wires. The stage therefore runs a full global route with the 1.0
+   settings, and the detailed router keeps every wire that is still in
+   place. Antenna repair lifts the fillers around each round. The trunk step
+   of the 1.0 flow widens the rerouted trunks again, the wires are extracted
+   and timed, and the stage fails on any net without wires before it writes
+   ``final.odb``, ``final.def`` and the netlists.
+#. ``eco-gds`` and ``eco-views``: the 1.0 rules for the GDS and the views run
+   in a second make on ``build/eco/flow``.
+
+``make eco-frozen-list`` writes the names of the removed cells into
+``signoff/kanpur_sf_eco1_removed.toml``, the exceptions of the frozen
+check. The sign-off configuration ``signoff/kanpur_sf_eco1.toml`` reads the
+patched RTL copy as its design and the resynthesized netlist as
+``files.synth``, and bounds the cells added, removed, moved and resized and
+the nets routed again.
+
+The clock trunks were routed again in the ECO without the DRT-0206 stop of
+run 011, because their widened wires are removed before the router reads the
+database, and no DRT-1010 appeared. The figures of the change are in
+runs/013.
+
 Limitations
 -----------
 

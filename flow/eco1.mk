@@ -81,14 +81,22 @@ eco-frozen-list: $(ECO_FLOW)/eco1_placed.odb flow/eco1_frozen.tcl
 	tclsh flow/eco1_frozen.tcl $(ECO_FLOW)/eco1_removed.txt signoff/kanpur_sf_eco1_removed.toml
 
 # seal, fill and stream, views and own checks as for 1.0
+# The second make takes the ECO's database as old, so it would keep a GDS
+# or view of an earlier ECO run: they are deleted first.
 $(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.odb flow/gds.py flow/fill.py
+	rm -f $@
 	$(ECO_SUBMAKE) $@
 
-eco-views: $(ECO_FLOW)/final.gds
+eco-views: $(ECO_FLOW)/views/stamp
+
+$(ECO_FLOW)/views/stamp: $(ECO_FLOW)/final.gds
+	rm -rf $(ECO_FLOW)/views
 	$(ECO_SUBMAKE) -o $(ECO_FLOW)/final.gds views
+	touch $@
 
 # own checks on the ECO database; the scan chains are those of 1.0
 eco-checks: $(ECO_FLOW)/final.gds $(SCAN_DIR)/chains.txt eco-views
+	rm -rf $(ECO_DIR)/scan $(ECO_DIR)/four_state $(ECO_DIR)/insertion $(ECO_DIR)/macro_pins $(ECO_DIR)/em $(ECO_DIR)/trunk
 	mkdir -p $(ECO_DIR)/scan
 	cp $(SCAN_DIR)/chains.txt $(ECO_DIR)/scan/chains.txt
 	status=0; \
