@@ -76,12 +76,19 @@ diff -ruN a/rtl/sf_regs.sv b/rtl/sf_regs.sv
        log_lost <= '0;
      end else if (log_event) begin
        if (log_count != 4'(LogDepth)) begin
-@@ -340,7 +348,7 @@
+@@ -335,12 +343,14 @@
  
+   // entries at or above log_count read as zero, so they need no reset
+   for (genvar i = 0; i < LogDepth; i++) begin : gen_log
++    localparam bit First = i == 0;
+     logic        entry_clock;
+     logic [31:0] entry;
+ 
++    // a clear that meets an event writes the event into entry 0
      sf_clock_gate u_gate (
        .clock(clock),
 -      .enable(log_event && log_count == 4'(i)),
-+      .enable(log_event && (log_count == 4'(i) || (i == 0 && log_clear))),
++      .enable(log_event && (log_count == 4'(i) || (First && log_clear))),
        .test_enable(scan_mode),
        .gated_clock(entry_clock)
      );

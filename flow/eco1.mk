@@ -100,6 +100,7 @@ eco-checks: $(ECO_FLOW)/final.gds $(SCAN_DIR)/chains.txt eco-views
 	mkdir -p $(ECO_DIR)/scan
 	cp $(SCAN_DIR)/chains.txt $(ECO_DIR)/scan/chains.txt
 	status=0; \
+	env SPEF_SLOW=$(ECO_FLOW)/eco1_slow.spef SPEF_FAST=$(ECO_FLOW)/eco1_fast.spef EM_DB=$(ECO_FLOW)/final.odb \
 	$(ECO_SUBMAKE) -o $(ECO_FLOW)/final.gds -o $(ECO_DIR)/scan/chains.txt -k \
 	  SCAN_DIR=$(ECO_DIR)/scan FOUR_STATE_DIR=$(ECO_DIR)/four_state FOUR_STATE_RTL="$(ECO_RTL)" \
 	  FOUR_STATE_CASE_FILE=$(ECO_DIR)/src/rtl/sf_bus_rx.sv \
@@ -119,13 +120,26 @@ eco-checks: $(ECO_FLOW)/final.gds $(SCAN_DIR)/chains.txt eco-views
 ECO_LOG_CLEAR = $(MAKE) --no-print-directory log-clear-probe LOG_CLEAR_SRC=$(ECO_DIR)/src
 ECO_FLAT_NAMES = LOG_CLEAR_NAMES=tests/log_clear/flat_names.svh
 
-eco-log-clear: $(ECO_DIR)/src/stamp $(ECO_FLOW)/final.odb $(FLOW_DIR)/final.odb
+# final netlists without bond pads and other cells that carry no logic
+$(ECO_DIR)/log_clear/final_1_1.v: $(ECO_FLOW)/final.odb tests/scan_shift/netlist.tcl
+	mkdir -p $(@D)
+	env SCAN_DB=$< SCAN_NETLIST=$@ openroad -exit -no_init tests/scan_shift/netlist.tcl > $(@:.v=.log) 2>&1 \
+	  || (tail -30 $(@:.v=.log); exit 1)
+
+$(ECO_DIR)/log_clear/final_1_0.v: $(FLOW_DIR)/final.odb tests/scan_shift/netlist.tcl
+	mkdir -p $(@D)
+	env SCAN_DB=$< SCAN_NETLIST=$@ openroad -exit -no_init tests/scan_shift/netlist.tcl > $(@:.v=.log) 2>&1 \
+	  || (tail -30 $(@:.v=.log); exit 1)
+
+eco-log-clear: $(ECO_DIR)/src/stamp $(ECO_DIR)/log_clear/final_1_1.v $(ECO_DIR)/log_clear/final_1_0.v
 	$(ECO_LOG_CLEAR) LOG_CLEAR_DIR=$(ECO_DIR)/log_clear/rtl_1_1
-	$(ECO_LOG_CLEAR) LOG_CLEAR_DIR=$(ECO_DIR)/log_clear/final_1_1 LOG_CLEAR_DESIGN=$(ECO_FLOW)/final.v $(ECO_FLAT_NAMES)
+	$(ECO_LOG_CLEAR) LOG_CLEAR_DIR=$(ECO_DIR)/log_clear/final_1_1 LOG_CLEAR_DESIGN=$(ECO_DIR)/log_clear/final_1_1.v $(ECO_FLAT_NAMES)
 	if $(ECO_LOG_CLEAR) LOG_CLEAR_DIR=$(ECO_DIR)/log_clear/rtl_1_0 LOG_CLEAR_RTL=rtl; then \
 	  echo "the errorlog run passed on the 1.0 RTL"; exit 1; fi
-	if $(ECO_LOG_CLEAR) LOG_CLEAR_DIR=$(ECO_DIR)/log_clear/final_1_0 LOG_CLEAR_DESIGN=$(FLOW_DIR)/final.v $(ECO_FLAT_NAMES); then \
+	grep -m1 '^BENCH FAIL' $(ECO_DIR)/log_clear/rtl_1_0/errorlog.log
+	if $(ECO_LOG_CLEAR) LOG_CLEAR_DIR=$(ECO_DIR)/log_clear/final_1_0 LOG_CLEAR_DESIGN=$(ECO_DIR)/log_clear/final_1_0.v $(ECO_FLAT_NAMES); then \
 	  echo "the errorlog run passed on the 1.0 final netlist"; exit 1; fi
+	grep -m1 '^BENCH FAIL' $(ECO_DIR)/log_clear/final_1_0/errorlog.log
 	echo "ECO LOG CLEAR PASS: passes on 1.1, fails on 1.0"
 
 endif

@@ -63,7 +63,10 @@ with open(report_file) as file:
 ir_check = report.get("checks", {}).get("ir")
 if ir_check is None or ir_check.get("status") == "error":
     fail(f"the IR check in {report_file} did not run to an end")
+# an ECO's run also names its frozen start, so EM_DB picks the final one
 databases = [path for path in report.get("inputs", {}) if path.endswith(".odb")]
+if os.environ.get("EM_DB"):
+    databases = [path for path in databases if path == os.environ["EM_DB"]]
 if len(databases) != 1:
     fail(f"{report_file} names {len(databases)} databases")
 database = databases[0]

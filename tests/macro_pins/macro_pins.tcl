@@ -14,8 +14,18 @@ read_db $database
 set ::clock_tree_built 1
 read_constraints
 source [file dirname [info script]]/../../flow/rc.tcl
-estimate_parasitics -global_routing
-set target [expr {0.5952 * 0.8}]
+
+# A routed database has no global routes, so it is read with its extracted
+# wires and held to the limit itself; the 20% margin is the global route's
+# allowance for the detailed wires.
+if {[info exists ::env(SPEF_SLOW)]} {
+  read_spef -corner slow $::env(SPEF_SLOW)
+  read_spef -corner fast $::env(SPEF_FAST)
+  set target 0.5952
+} else {
+  estimate_parasitics -global_routing
+  set target [expr {0.5952 * 0.8}]
+}
 
 if {[info exists ::env(SPOIL_DRIVERS)]} {
   set spoiled 0
