@@ -600,3 +600,13 @@ Limitations
 * The views come from the signed-off database of run 012. Its worst setup
   slack is +0.051 ns at the slow corner, on a path inside the recovery
   logic.
+* Release 1.1 is not signed off: its sign-off is open on one of the ECO's
+  own goals, 550 nets routed again against a bound of 500 (runs/013). Its
+  views (``make eco-views``) come from that database.
+* With the 1.1 clear, software cannot always tell a refused clear from an
+  accepted one followed by new errors, since both are acknowledged with the
+  normal status and the count may come out equal. Comparing the entries that
+  were read with ``LOG0`` onwards decides it, except where two entries are
+  equal (address parity errors while the tenure counter does not move).
+* The same-cycle meeting of a clear with a BIST failure is not tested: no
+  pin can make a macro fail its march with the kit's SRAM models.

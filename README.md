@@ -10,51 +10,60 @@ standard cells, clocked at 133 MHz in the core and 50 MHz on the bus.
 
 ![routed layout](runs/layout.png)
 
-The design is signed off: the clean-clone `make signoff` of run 012
-(152dd7a, empty build folder, 8 threads) ended SIGNOFF PASS with 28 checks
-passed and none open, and every own check passed with its bad case failing
-(runs/012). `signoff run signoff/kanpur_sf.toml --release` on the same
-database also ended SIGNOFF PASS (29 checks passed, the release bars and
-the recorded figures among them; its note says that the kit's extra DRC
-rules were not run, as the design has over 10,000 cells), and release 1.0
-is tagged `v1.0`. In the clone the lock check had no locked limits beside
-it and was not applicable; `signoff lock` in the project compares them
-(LOCK PASS at the release commit). The RTL
-is frozen at 6562989. The flow runs from RTL to a sealed, filled GDS and the
-hand-off views; `signoff/pending` is empty. Nothing is open against the
-specification; the known limits of the release are listed in
-`doc/integration.rst` (Limitations).
+Release 1.0 is signed off and tagged `v1.0`: the clean-clone `make signoff`
+of run 012 (152dd7a) ended SIGNOFF PASS with 28 checks passed and none open,
+`signoff run --release` on the same database also passed (29 checks; the
+kit's extra DRC rules were not run, as the design has over 10,000 cells), and
+every own check passed with its bad case failing. The 1.0 database was built
+again from a clean clone in run 013 (identical `final.def`), and its
+sign-off with the current configuration again ended SIGNOFF PASS (28
+checks). The 1.0 RTL is frozen at 6562989.
+
+Release 1.1 changes the error log clear and the setting of `filter_enable`
+(the Kanpur-SF interface document, Registers, and the integration notes,
+Release 1.1). It is made as a functional ECO on the 1.0 final database: the
+RTL, model and testbench change is the patch `eco/release_1_1.patch`, the
+ECO is `flow/eco1.mk` with `flow/eco_cone.py`, `flow/eco1_place.tcl` and
+`flow/eco1_route.tcl`, and its sign-off configuration is
+`signoff/kanpur_sf_eco1.toml`. Nothing changes at the pins. The ECO's
+sign-off passes every check but one of its own goals: 550 nets were routed
+again against the bound of 500 set before the run, which stands in
+`signoff/pending` (runs/013). Its verdict is therefore SIGNOFF OPEN,
+`--release` cannot pass, and release 1.1 is not tagged. The known limits of
+both releases are listed in `doc/integration.rst` (Limitations).
 
 ## Targets and results
 
-The figures come from the clean-clone sign-off of run 012 (152dd7a) unless
-the row names another run.
+1.1 figures come from the ECO's sign-off in run 013 (02b2fbc, the layout
+equal to that of the clean clone at 4cecda8) unless the row names another
+run; 1.0 figures come from the clean-clone sign-off of run 012 (152dd7a).
 
-| Target | Specification | Result | Run |
+| Target | Specification | 1.1 (ECO) | 1.0 |
 |---|---|---|---|
-| snoops answered without retry per bus clock, peak workload | at least 1.0 | 1.0 | bench `+test=workload`, run 012 |
-| testbench | all runs pass, under 40 s | 13 of 13 pass, 5.7 s of simulation | signoff bench, run 012 |
-| CI | about 20 minutes | 365 s in a clean clone with an empty HOME, 8 threads | `.ci/run`, 4d6734d |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 30 of 30, 18 of 20; survivor 92 proved to change no output, 94 undecided | signoff mutants and `make mutant-proofs`, run 012 |
-| coverage | 90% of lines and branches | 98.3% lines, 97.4% branches | signoff coverage, run 012 |
-| standard cells | about 32,000 | 29,257 logic cells, 41,687 placed with buffers, ties, diodes and fill | signoff size, run 012 |
-| core and die | square core at 53%, die at most 5,354,596 um2 | core 1,526.88 x 1,527.12 um, die 2,314 x 2,314 um (5,354,596 um2), 60.3% at sign-off | signoff goals, run 012 |
-| setup, every mode, slow and fast corners | 0 or better | +0.051 ns (func and bist, slow corner), shift +1.128 ns; TNS 0 | signoff slack, run 012 |
-| hold, every mode and corner | 0 or better | +0.072 ns (fast corner) | signoff slack, run 012 |
-| slew, capacitance and fanout | no miss but the output pads into the board load | none (1 slew miss in run 009, 2 capacitance misses in run 011) | signoff electrical, run 012 |
-| macro input slew in the macro's own measure, global route | at most 80% of 0.595 ns | 2,032 pins at or under 0.476 ns | `make macro-pins`, run 012 |
-| mean clock arrival, slow corner | bus_clk at most 3.5 ns | core_clk 2.53 ns, bus_clk 1.95 ns (insertion at most 2.32 ns); clock-pin slew 113 ps at typical | signoff clocks and `make insertion-delay`, run 012 |
-| detailed routing | no violation | none | signoff routing, run 012 |
-| antennas | no violation | none | signoff antenna, run 012 |
-| static IR drop at the workload power | 1.6% (2% at 1.25 times) | VSS 0.63% (7.55 mV), VDD 0.43% (5.16 mV) | signoff ir, run 012 |
-| supply electromigration at 1.25 times the workload power | under 60% of the LEF DC limit | 46.8% of the limit, Metal1 rail; vias at most 11.5% (TopVia2) | `make electromigration`, run 012 |
-| clock trunks, pad to first buffer level | twice minimum width, doubled vias | passes: 133 segments at 0.4 um or wider, 62 vias, none single-cut | `make clock-trunk`, run 012 |
-| scan shift through every chain, final netlist | passes | 256 bits through each of four chains of 1,396 to 1,398 flip-flops | `make scan-shift`, run 012 |
-| power, workload | none | 77.1 mW | signoff power, run 012 |
-| DRC, LVS | clean, no waiver | LVS clean; DRC 0 markers (138 in run 006, 2 in run 009) | signoff drc and lvs, run 012 |
-| register next states against the RTL | all pair and agree | 5,663 of 5,799 proved, the rest on random runs without difference | signoff rtl, run 012 |
-| gate-level bench, every netlist | passes | 16 runs, March C- on all ten macros on the final netlist among them | signoff gatesim, run 012 |
-| Murphi models | each under five minutes | 168 s, 51 s and 62 s, no error | `make model`, c17fa21 |
+| snoops answered without retry per bus clock, peak workload | at least 1.0 | 1.0 | 1.0 |
+| testbench | all runs pass, under 40 s | 14 of 14 pass (9 runs, errorlog among them), 10.3 s of simulation | 13 of 13, 5.7 s |
+| errorlog run with the same-cycle probe | passes on 1.1, fails on 1.0 | passes on the 1.1 RTL and the ECO's final netlist | fails (`make eco-log-clear`) |
+| CI | about 20 minutes | see runs/013 | 365 s (4d6734d) |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 30 of 30, 18 of 20; survivors 92 and 94 proved to change no output (94 under a stated assumption) | 30 of 30, 18 of 20 |
+| coverage | 90% of lines and branches | 98.7% lines, 97.9% branches | 98.3%, 97.4% |
+| frozen 1.0 database | ports, pins, outline, clock tree and placement kept | kept; 245 cells added, 109 removed, 0 moved, 0 resized | |
+| nets routed again | at most 500 (the ECO's own bound) | 550: open, in `signoff/pending` | |
+| standard cells | about 32,000 | 29,364 logic cells | 29,257 |
+| core and die | square core at 53%, die at most 5,354,596 um2 | unchanged, 60.4% at sign-off | 60.3% |
+| setup, every mode, slow and fast corners | 0 or better | +0.058 ns (func and bist, slow), shift +1.112 ns; TNS 0 | +0.051 ns, shift +1.128 ns |
+| hold, every mode and corner | 0 or better | +0.072 ns (fast corner) | +0.072 ns |
+| slew, capacitance and fanout | no miss but the output pads into the board load | none | none |
+| macro input slew in the macro's own measure | at most 0.595 ns | 2,032 pins under 0.595 ns on extracted wires | 2,032 pins at or under 0.476 ns at global route |
+| mean clock arrival, slow corner | bus_clk at most 3.5 ns | bus_clk insertion 2.34 ns | 2.32 ns |
+| detailed routing, antennas | no violation | none | none |
+| static IR drop at the workload power | 1.6% (2% at 1.25 times) | VSS 0.63% (7.54 mV), VDD 0.43% (5.15 mV) | VSS 0.63%, VDD 0.43% |
+| supply electromigration at 1.25 times the workload power | under 60% of the LEF DC limit | 46.7% (Metal1) | 46.8% |
+| clock trunks, pad to first buffer level | twice minimum width, doubled vias | passes: 60 segments at 0.4 um or wider, 36 vias, none single-cut | passes: 133 segments, 62 vias |
+| power, workload | none | 76.9 mW | 77.1 mW |
+| DRC, LVS | clean, no waiver | DRC 0 markers, LVS clean | same |
+| equivalence and RTL comparison | all points agree | with the resynthesized netlist and the 1.1 RTL | with 1.0 |
+| gate-level bench, every netlist | passes | 18 runs, March C- on all ten macros and errorlog on the final netlist among them | 16 runs |
+| Murphi models | each under five minutes | unchanged | 168 s, 51 s and 62 s (c17fa21) |
 
 ## Documents
 
@@ -87,7 +96,8 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs `signoff run signoff/kanpur_sf.toml --only lock,design,bench,coverage,mutants`,
-the four-state simulation with its bad case, the
+the same on the ECO's configuration `signoff/kanpur_sf_eco1.toml` with the
+patched RTL and testbench, the four-state simulation with its bad case, the
 flow through global placement (which stops on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply),
 `signoff run --early` on the placed database, and the floorplan check with its
@@ -96,9 +106,12 @@ bad-input case. Other targets: `make synth`, `floorplan`, `scan`, `pdn`,
 the sizing repair on extracted wires), `finish`, `gds`, `views`, `views-case`,
 `pinout`, `pictures`, `bench`, `early`, `scan-shift`, `macro-pins`,
 `mutant-proofs`,
-`model`, and `make signoff`, which builds the GDS and the views and runs the
-whole sign-off and the project's own checks (`make signoff
-SIGNOFF_FLAGS=--record` also records the figures in `runs/signoff.csv`).
+`model`, the ECO's `eco-src`, `eco-synth`, `eco-cone`, `eco-place`,
+`eco-route`, `eco-gds`, `eco-views`, `eco-checks`, `eco-log-clear` and
+`eco-frozen-list`, and `make signoff`, which builds 1.0 and the 1.1 ECO to
+GDS with their views and runs both sign-offs and the project's own checks on
+both databases (`make signoff SIGNOFF_FLAGS=--record` also records the
+figures in `runs/signoff.csv`).
 
 The project's own checks stand in where `signoff` does not measure, each
 with a bad input that must fail: the floorplan check
@@ -110,8 +123,9 @@ check at global route (`tests/macro_pins/`), the supply
 electromigration check on the sign-off IR run's branch currents
 (`tests/electromigration/`), the clock-trunk check on the final database
 (`tests/clock_trunk/`), the read-back of every hand-off view
-(`flow/views.mk`) and the equivalence proofs of mutant 92
-(`tests/mutant_proofs/`). `make signoff` runs the whole flow, the command and
+(`flow/views.mk`), the proofs of mutants 92 and 94
+(`tests/mutant_proofs/`), and for 1.1 the errorlog run with its same-cycle
+probe on both releases' RTL and final netlists (`tests/log_clear/`). `make signoff` runs the whole flow, the command and
 these checks.
 
 `build/` may be a link to a folder elsewhere; stages rerun when the content
