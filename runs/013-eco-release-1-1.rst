@@ -63,6 +63,28 @@ What the runs decided
   electromigration check picks the final database where the run also names
   the frozen start.
 
+The errorlog run on both releases
+---------------------------------
+
+``make eco-log-clear`` (in ``build/``, at 4cecda8's patch) ran the errorlog
+run with the same-cycle probe on four designs, each build about 6 to 8
+minutes on four CPUs. It passes on the 1.1 RTL and on the ECO's final
+netlist, where the probe saw every required meeting, for example::
+
+  log_clear_probe: 1550967.6 ns address parity error in the same core cycle
+  log_clear_probe: 1666535.1 ns lookup error in the same core cycle
+  log_clear_probe: 1741062.6 ns late response in the same core cycle
+  log_clear_probe: 1846670.1 ns address parity error with a late response waiting in the same core cycle
+  log_clear_probe: 1975550.1 ns lookup error with a late response waiting in the same core cycle
+  clear against a tag parity error, offsets 2 to 8: cleared cleared cleared cleared refused refused refused
+
+It fails on the 1.0 RTL and on the 1.0 final netlist, with the same lines on
+both, because 1.0 refuses a write of ``LOG_STATUS``::
+
+  14759.0 ns ERROR SPI write of 00000002 to 08: status 03, expected 01
+  log_clear_probe:  119870.1 ns clear left 7 entries and 0 lost, expected 0 and 0
+  BENCH FAIL 160 errors
+
 Open: nets routed again
 -----------------------
 

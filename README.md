@@ -43,7 +43,7 @@ run; 1.0 figures come from the clean-clone sign-off of run 012 (152dd7a).
 | snoops answered without retry per bus clock, peak workload | at least 1.0 | 1.0 | 1.0 |
 | testbench | all runs pass, under 40 s | 14 of 14 pass (9 runs, errorlog among them), 10.3 s of simulation | 13 of 13, 5.7 s |
 | errorlog run with the same-cycle probe | passes on 1.1, fails on 1.0 | passes on the 1.1 RTL and the ECO's final netlist | fails (`make eco-log-clear`) |
-| CI | about 20 minutes | see runs/013 | 365 s (4d6734d) |
+| CI | about 20 minutes | 569 s in a clean clone with an empty HOME, 8 threads (4cecda8), the 1.1 bench and mutants among it | 365 s (4d6734d) |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | 30 of 30, 18 of 20; survivors 92 and 94 proved to change no output (94 under a stated assumption) | 30 of 30, 18 of 20 |
 | coverage | 90% of lines and branches | 98.7% lines, 97.9% branches | 98.3%, 97.4% |
 | frozen 1.0 database | ports, pins, outline, clock tree and placement kept | kept; 245 cells added, 109 removed, 0 moved, 0 resized | |
