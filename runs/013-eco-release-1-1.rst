@@ -154,8 +154,18 @@ ECO database (``build/``, 02b2fbc).
 The trunk check passes on both. The trunks were routed again in the ECO, and
 the router drew them in fewer, longer segments.
 
-Every other check of the ECO's sign-off passed (29 of 31 in ``build/``,
-where ``record`` had no row yet), among them equivalence with the
+In the clean clone at 4cecda8, ``make signoff-1-0 SIGNOFF_FLAGS=--record``
+ended SIGNOFF PASS for 1.0 (28 checks, every own check passing and each bad
+case failing), and ``make signoff-eco1 SIGNOFF_FLAGS=--record`` gave, with
+the same figures as ``build/`` but the bench's simulation time::
+
+  OPEN  goals        6 of 7 items passed, 0 s
+          fail nets_rerouted: 550 (at most 500) [open: ...]
+  SIGNOFF OPEN kanpur_sf_eco1 (not signed off): 28 passed; open: goals; not applicable: lock, rebuilt, levels, faults, record
+
+The lock is not applicable in a clone, and ``signoff lock`` in the project
+reads LOCK PASS. ``--release`` was not run on the ECO, because nothing may be
+open at a release. Every other check of the ECO's sign-off passed, among them equivalence with the
 resynthesized netlist, the RTL comparison with the 1.1 RTL, LVS, and the
 gate-level bench on both netlists with March C- on all ten macros and the
 errorlog run. The errorlog run with the same-cycle probe passes on the 1.1

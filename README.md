@@ -34,9 +34,9 @@ both releases are listed in `doc/integration.rst` (Limitations).
 
 ## Targets and results
 
-1.1 figures come from the ECO's sign-off in run 013 (02b2fbc, the layout
-equal to that of the clean clone at 4cecda8) unless the row names another
-run; 1.0 figures come from the clean-clone sign-off of run 012 (152dd7a).
+1.1 figures come from the ECO's sign-off in the clean clone of run 013
+(4cecda8, SIGNOFF OPEN with 28 checks passed and the one open goal) unless
+the row names another run; 1.0 figures come from the clean-clone sign-off of run 012 (152dd7a).
 
 | Target | Specification | 1.1 (ECO) | 1.0 |
 |---|---|---|---|
