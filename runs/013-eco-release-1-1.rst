@@ -63,6 +63,29 @@ What the runs decided
   electromigration check picks the final database where the run also names
   the frozen start.
 
+Own checks on the ECO database
+------------------------------
+
+``make eco-checks`` in the clean clone at 4cecda8, each with its bad case
+failing::
+
+  PASS bus_clk insertion 2.34 ns within 3.5 ns
+  PASS macro pins: 2032 pins at or under 0.595 ns
+  FAIL macro pins: 183 of 2032 over 0.595 ns        (drivers spoiled)
+  SCAN SHIFT PASS
+  SCAN SHIFT FAIL: 248 errors                       (two scan inputs swapped)
+  four_state: 293 passed, 0 failed
+  four_state: 290 passed, 3 failed                  (retry register unreset)
+  PASS electromigration: worst 46.68% of the LEF limit on Metal1
+  FAIL electromigration: 1 of 535552 items at 60% of the LEF limit or more, worst 284.09% on Metal1
+  PASS clock trunks: 3 nets, 60 segments at twice the minimum width or more, 36 vias of two cuts or more
+  FAIL clock trunks: 96 misses on 3 nets            (trunk narrowed)
+
+The view read-backs failed on each spoiled view as well. The clone's last
+own check, the errorlog run on both releases below, was still building when
+this record was written; the lines below come from ``build/``, whose ECO
+database and patch equal the clone's.
+
 The errorlog run on both releases
 ---------------------------------
 
