@@ -121,14 +121,11 @@ ECO_LOG_CLEAR = $(MAKE) --no-print-directory log-clear-probe LOG_CLEAR_SRC=$(ECO
 ECO_FLAT_NAMES = LOG_CLEAR_NAMES=tests/log_clear/flat_names.svh
 
 # final netlists without bond pads and other cells that carry no logic
-$(ECO_DIR)/log_clear/final_1_1.v: $(ECO_FLOW)/final.odb tests/scan_shift/netlist.tcl
+$(ECO_DIR)/log_clear/final_1_1.v: $(ECO_FLOW)/final.odb
+$(ECO_DIR)/log_clear/final_1_0.v: $(FLOW_DIR)/final.odb
+$(ECO_DIR)/log_clear/final_%.v: tests/scan_shift/netlist.tcl
 	mkdir -p $(@D)
-	env SCAN_DB=$< SCAN_NETLIST=$@ openroad -exit -no_init tests/scan_shift/netlist.tcl > $(@:.v=.log) 2>&1 \
-	  || (tail -30 $(@:.v=.log); exit 1)
-
-$(ECO_DIR)/log_clear/final_1_0.v: $(FLOW_DIR)/final.odb tests/scan_shift/netlist.tcl
-	mkdir -p $(@D)
-	env SCAN_DB=$< SCAN_NETLIST=$@ openroad -exit -no_init tests/scan_shift/netlist.tcl > $(@:.v=.log) 2>&1 \
+	env SCAN_DB=$(filter %.odb,$^) SCAN_NETLIST=$@ openroad -exit -no_init $< > $(@:.v=.log) 2>&1 \
 	  || (tail -30 $(@:.v=.log); exit 1)
 
 eco-log-clear: $(ECO_DIR)/src/stamp $(ECO_DIR)/log_clear/final_1_1.v $(ECO_DIR)/log_clear/final_1_0.v

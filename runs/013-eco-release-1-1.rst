@@ -10,6 +10,10 @@ in ``build/`` at de91bf1 to 02b2fbc and repeated in the clone, whose ECO
 database equalled that of ``build/`` (``final.def`` and ``cone.tcl``
 compared byte for byte).
 
+``runs/layout_1_1.png`` is the ECO's routed layout (``make eco-gds``,
+drawn by ``flow/picture.py``); it differs from 1.0 only in the register
+block's corner of the south centre.
+
 The cone
 --------
 
