@@ -11,8 +11,9 @@ database equalled that of ``build/`` (``final.def`` and ``cone.tcl``
 compared byte for byte).
 
 ``runs/layout_1_1.png`` is the ECO's routed layout (``make eco-gds``,
-drawn by ``flow/picture.py``); it differs from 1.0 only in the register
-block's corner of the south centre.
+drawn by ``flow/picture.py``). At this scale it shows no visible difference
+from 1.0, since the change is 245 cells of the register block and the nets
+routed again.
 
 The cone
 --------
