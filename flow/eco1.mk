@@ -64,14 +64,14 @@ $(ECO_DIR)/cone.tcl: $(ECO_DIR)/flat_1_0.v $(ECO_DIR)/flat_1_1.v flow/eco_cone.p
 	cat $(ECO_DIR)/cone.rpt
 
 # the change on the 1.0 final database: cells, placement and repair, then routing
-STAMP_INPUTS_eco_place = flow/eco1_place.tcl $(FLOW_COMMON)
+STAMP_INPUTS_eco_place = flow/eco1_place.tcl flow/eco1_access.tcl flow/eco1_hold.tcl flow/trunk.tcl $(FLOW_COMMON)
 $(ECO_FLOW)/eco1_placed.odb: $(FLOW_STAMPS)/eco_place.sha1 $(FLOW_DIR)/final.odb $(ECO_DIR)/cone.tcl
 	mkdir -p $(ECO_FLOW)/logs
 	env FLOW_DIR=$(ECO_FLOW) ECO_START=$(FLOW_DIR)/final.odb ECO_CONE=$(ECO_DIR)/cone.tcl \
 	  $(FLOW_OPENROAD) flow/eco1_place.tcl > $(ECO_FLOW)/logs/place.log 2>&1 \
 	  || (tail -30 $(ECO_FLOW)/logs/place.log; exit 1)
 
-STAMP_INPUTS_eco_route = flow/eco1_route.tcl flow/trunk.tcl flow/extract.tcl $(FLOW_COMMON)
+STAMP_INPUTS_eco_route = flow/eco1_route.tcl flow/eco1_hold.tcl flow/trunk.tcl flow/extract.tcl $(FLOW_COMMON)
 $(ECO_FLOW)/final.odb: $(FLOW_STAMPS)/eco_route.sha1 $(ECO_FLOW)/eco1_placed.odb
 	env FLOW_DIR=$(ECO_FLOW) $(FLOW_OPENROAD) flow/eco1_route.tcl > $(ECO_FLOW)/logs/route.log 2>&1 \
 	  || (tail -30 $(ECO_FLOW)/logs/route.log; exit 1)

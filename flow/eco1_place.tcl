@@ -348,6 +348,9 @@ detailed_placement
 unlock_all $placed_status
 check_placement -verbose
 
+# new cells that routing could reach only by moving kept wires
+source [file dirname [info script]]/eco1_access.tcl
+
 # fillers back
 filler_placement $fillers
 global_connect

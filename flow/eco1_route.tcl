@@ -9,10 +9,8 @@ set block [ord::get_db_block]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # nets to route again
-# Every signal net on a new, sized or removed cell loses its wires. The
-# clock trunks lose theirs too: the trunk step widened them after the
-# router's last call in 1.0, and the router stops on such wires when it
-# reads them back (DRT-0206), so they are routed again and widened again.
+# Every signal net on a new, sized or removed cell loses its wires and is
+# routed again. No other net is touched.
 set names [dict create]
 set file [open $flow_dir/eco1_cells.txt]
 foreach line [split [read $file] "\n"] {
@@ -41,45 +39,48 @@ foreach name [split [read $file] "\n"] {
   }
 }
 close $file
-foreach port_name {core_clk bus_clk} {
-  set pad_net [[$block findBTerm $port_name] getNet]
-  foreach iterm [$pad_net getITerms] {
-    if {[[[$iterm getInst] getMaster] isPad]} {
-      set trunk [list [[[$iterm getInst] findITerm p2c] getNet]]
-    }
-  }
-  while {[llength $trunk] > 0} {
-    set trunk [lassign $trunk net]
-    dict set nets [$net getName] $net
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [string match sg13g2_mux2* [[[$iterm getInst] getMaster] getName]]} {
-        lappend trunk [[[$iterm getInst] findITerm X] getNet]
-      }
-    }
-  }
-}
 puts "eco routing: [dict size $nets] nets to route again"
 set file [open $flow_dir/eco1_nets.txt w]
 puts $file [join [lsort [dict keys $nets]] "\n"]
 close $file
-
-# guides
-# A database read from disk holds the guides of the 1.0 routing but no
-# global routing state, so global_route -start_incremental changes nothing
-# there, and the new nets of the first run were left without guides and
-# wires. A full global route with the 1.0 settings gives every net a guide,
-# and the detailed router keeps the wires that are still in place.
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
+
+# guides
+# A database read from disk holds no global routing state, so the global
+# route is a full one, with the 1.0 settings and every net in place: the
+# guides of the nets to route then allow for the demand of all the others.
 set_global_routing_layer_adjustment Metal2 0.65
 global_route -congestion_report_file $flow_dir/eco1_congestion.rpt -congestion_iterations 100 -verbose
+
+# held nets
+# In its repair iterations the detailed router rips up and moves the wires
+# of neighbouring nets. It leaves alone a net whose wire paths are of type
+# FIXED (the type inside the wire, not the net's attribute) and takes its
+# shapes as obstacles. Every other net is therefore held: its wire is set
+# aside and a copy with FIXED paths stands in for it; after routing and
+# antenna repair the copies are deleted and the original wires attached
+# again, unchanged. (Held as special nets instead, the router stopped with
+# DRT-0300, having no access points for their pins.) The clock trunks are
+# held with the rest, so they keep the widths of the 1.0 trunk step. The
+# placement stage has already moved new cells whose pins lay under held
+# wires.
+source [file dirname [info script]]/eco1_hold.tcl
+set held 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && ![dict exists $nets [$net getName]]} {
+    hold_net $net
+    incr held
+  }
+}
+puts "eco routing: $held nets held"
 detailed_route -output_drc $flow_dir/eco1_drc.rpt -droute_end_iter 30 -save_guide_updates -verbose 1
 
-# antennas
+# antennas, while the other nets are still held
 # The fillers went back before routing, so they leave the diodes no free
 # site: they are taken out around each repair and placed again.
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -92,27 +93,13 @@ while {[check_antennas] > 0 && $round < 3} {
   detailed_route -output_drc $flow_dir/eco1_drc.rpt -droute_end_iter 30 -save_guide_updates -verbose 1
   incr round
 }
-check_antennas
-write_db $flow_dir/eco1_routed.odb
-
-# trunks widened again after the router's last call
-source [file dirname [info script]]/trunk.tcl
-if {[llength $trunk_blockers] > 0} {
-  set blockers [lsort -unique $trunk_blockers]
-  global_route -start_incremental
-  foreach net $blockers {
-    puts "clock trunk: routing [$net getName] again"
-    odb::dbWire_destroy [$net getWire]
-  }
-  global_route -end_incremental
-  source [file dirname [info script]]/trunk.tcl
-  detailed_route -output_drc $flow_dir/eco1_drc.rpt -droute_end_iter 30 -save_guide_updates -verbose 1
-  source [file dirname [info script]]/trunk.tcl
-}
+release_held_nets
+puts "eco routing: $held nets released"
 check_antennas
 global_connect
 check_placement -verbose
 check_supply_pins
+write_db $flow_dir/eco1_routed.odb
 
 # every net with two pins or more has wires
 set unrouted {}
