@@ -456,18 +456,30 @@ Release 1.1 is made on the 1.0 final database as a functional ECO, and the
    locked (``eco1_inserted.odb``). The 1.0 logic that fed only the changed
    endpoints is then removed, walking back from their old nets
    (``eco1_removed.odb``). Slew, capacitance and hold are repaired with every
-   other net held by dont_touch, the repaired cells legalized with the rest
-   locked, and the fillers put back (``eco1_placed.odb``).
+   other net held by dont_touch, and the repaired cells legalized with the
+   rest locked. The detailed router reaches a pin only at the access point
+   that pin access chose for it, and pin access does not look at wires, so
+   ``flow/eco1_access.tcl`` then moves each new cell whose access points lie
+   closer to a kept wire than the Via1 enclosure and the layer spacing allow
+   to the nearest free place in a row of the same orientation (within 24 um
+   and six rows) where none does. Only new cells move. The fillers are put
+   back last (``eco1_placed.odb``).
 #. ``eco-route`` (``flow/eco1_route.tcl``): the nets of new, repaired and
-   removed cells and the clock trunks lose their wires. A database read from
-   disk has no global routing state, so ``global_route -start_incremental``
-   does nothing there, and the first runs left the new nets without guides
-   or wires. The stage therefore runs a full global route with the 1.0
-   settings, and the detailed router keeps every wire that is still in
-   place. Antenna repair lifts the fillers around each round. The trunk step
-   of the 1.0 flow widens the rerouted trunks again, the wires are extracted
-   and timed, and the stage fails on any net without wires before it writes
-   ``final.odb``, ``final.def`` and the netlists.
+   removed cells lose their wires, and no other net is touched. A database
+   read from disk has no global routing state, so ``global_route
+   -start_incremental`` does nothing there; a full global route with the
+   1.0 settings gives the nets without wires their guides and counts the
+   kept wires as used. The detailed router rips up and moves neighbouring
+   wires in its repair iterations, but leaves alone a net whose wire paths
+   are of type FIXED, so every other net is held (``flow/eco1_hold.tcl``):
+   its wire is set aside and a FIXED copy stands in for it through the
+   detailed route and the antenna rounds, after which the copies are deleted
+   and the original wires attached again. Held as special nets instead, the
+   router stopped with DRT-0300. The clock trunks are held with the rest and
+   keep the widths of the 1.0 trunk step. Antenna repair lifts the fillers
+   around each round. The wires are extracted and timed, and the stage fails
+   on any net without wires before it writes ``final.odb``, ``final.def`` and
+   the netlists.
 #. ``eco-gds`` and ``eco-views``: the 1.0 rules for the GDS and the views run
    in a second make on ``build/eco/flow``.
 
@@ -478,10 +490,13 @@ patched RTL copy as its design and the resynthesized netlist as
 ``files.synth``, and bounds the cells added, removed, moved and resized and
 the nets routed again.
 
-The clock trunks were routed again in the ECO without the DRT-0206 stop of
-run 011, because their widened wires are removed before the router reads the
-database, and no DRT-1010 appeared. The figures of the change are in
-runs/013.
+Run 013 routed the trunks and every net of the change again with the
+neighbours free, and the router moved 96 nets that the change did not touch
+(550 nets routed again against the bound of 500). Holding the other nets
+left the new cells' pins under kept wires: 243 violations remained after 15
+iterations. With the new cells moved off the kept wires first, the detailed
+route is clean after four iterations and only the nets of the change differ
+from 1.0 (runs/014).
 
 Limitations
 -----------
