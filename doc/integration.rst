@@ -600,9 +600,11 @@ Limitations
 * The views come from the signed-off database of run 012. Its worst setup
   slack is +0.051 ns at the slow corner, on a path inside the recovery
   logic.
-* Release 1.1 is not signed off: its sign-off is open on one of the ECO's
-  own goals, 550 nets routed again against a bound of 500 (runs/013). Its
-  views (``make eco-views``) come from that database.
+* Release 1.1's views (``make eco-views``) come from the ECO database of
+  run 014, signed off with its release bars. Its worst setup slack is
+  +0.055 ns at the slow corner, and 138 of its new cells stand up to
+  29.5 um from the centre of their neighbours, where their pins could be
+  reached without moving a wire of 1.0.
 * With the 1.1 clear, software cannot always tell a refused clear from an
   accepted one followed by new errors, since both are acknowledged with the
   normal status and the count may come out equal. Comparing the entries that

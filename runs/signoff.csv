@@ -14,16 +14,16 @@ kanpur_sf,synth_cells,31629
 kanpur_sf,timed_endpoints,40930
 kanpur_sf,wire_length_um,3.07848e+06
 kanpur_sf_eco1,bench_snoops_per_bus_clock,1
-kanpur_sf_eco1,cell_area_um2,742376
+kanpur_sf_eco1,cell_area_um2,742371
 kanpur_sf_eco1,core_area_um2,2.33173e+06
 kanpur_sf_eco1,die_area_um2,5.3546e+06
 kanpur_sf_eco1,excepted_endpoints,6792
 kanpur_sf_eco1,exceptions,69
-kanpur_sf_eco1,hold_slack_ns,0.072098
+kanpur_sf_eco1,hold_slack_ns,0.072125
 kanpur_sf_eco1,max_delays_ns,7.5
 kanpur_sf_eco1,period_ns,7.5
-kanpur_sf_eco1,power_mw,76.8718
-kanpur_sf_eco1,setup_slack_ns,0.057511
+kanpur_sf_eco1,power_mw,76.877
+kanpur_sf_eco1,setup_slack_ns,0.055477
 kanpur_sf_eco1,synth_cells,31762
 kanpur_sf_eco1,timed_endpoints,40930
-kanpur_sf_eco1,wire_length_um,3.09119e+06
+kanpur_sf_eco1,wire_length_um,3.0924e+06

@@ -23,47 +23,65 @@ Release 1.1 changes the error log clear and the setting of `filter_enable`
 (the Kanpur-SF interface document, Registers, and the integration notes,
 Release 1.1). It is made as a functional ECO on the 1.0 final database: the
 RTL, model and testbench change is the patch `eco/release_1_1.patch`, the
-ECO is `flow/eco1.mk` with `flow/eco_cone.py`, `flow/eco1_place.tcl` and
-`flow/eco1_route.tcl`, and its sign-off configuration is
-`signoff/kanpur_sf_eco1.toml`. Nothing changes at the pins. The ECO's
-sign-off passes every check but one of its own goals: 550 nets were routed
-again against the bound of 500 set before the run, which stands in
-`signoff/pending` (runs/013). Its verdict is therefore SIGNOFF OPEN,
-`--release` cannot pass, and release 1.1 is not tagged. The known limits of
+ECO is `flow/eco1.mk` with `flow/eco_cone.py`, `flow/eco1_place.tcl`,
+`flow/eco1_access.tcl`, `flow/eco1_route.tcl` and `flow/eco1_hold.tcl`, and
+its sign-off configuration is `signoff/kanpur_sf_eco1.toml`. Nothing changes
+at the pins. Release 1.1 is signed off
+and tagged `v1.1`: in the clean clone of run 014 (2f59d23) the ECO's
+sign-off ended SIGNOFF PASS with 29 checks passed and none open, the frozen
+group and the ECO's own goals included (454 nets routed again against the
+bound of 500), `signoff run --release` on the same database also passed (30
+checks), and every own check passed on the ECO database with its bad case
+failing. The known limits of
 both releases are listed in `doc/integration.rst` (Limitations).
 
 ## Targets and results
 
-1.1 figures come from the ECO's sign-off in the clean clone of run 013
-(4cecda8, SIGNOFF OPEN with 28 checks passed and the one open goal) unless
-the row names another run; 1.0 figures come from the clean-clone sign-off of run 012 (152dd7a).
+1.1 figures come from the ECO's sign-off in the clean clone of run 014
+(2f59d23, SIGNOFF PASS with 29 checks passed) unless the row names another
+run; 1.0 figures come from the clean-clone sign-off of run 012 (152dd7a).
 
 | Target | Specification | 1.1 (ECO) | 1.0 |
 |---|---|---|---|
 | snoops answered without retry per bus clock, peak workload | at least 1.0 | 1.0 | 1.0 |
-| testbench | all runs pass, under 40 s | 14 of 14 pass (9 runs, errorlog among them), 10.3 s of simulation | 13 of 13, 5.7 s |
+| testbench | all runs pass, under 40 s | 14 of 14 pass (9 runs, errorlog among them), 8.8 s of simulation | 13 of 13, 5.7 s |
 | errorlog run with the same-cycle probe | passes on 1.1, fails on 1.0 | passes on the 1.1 RTL and the ECO's final netlist | fails (`make eco-log-clear`) |
-| CI | about 20 minutes | 569 s in a clean clone with an empty HOME, 8 threads (4cecda8), the 1.1 bench and mutants among it | 365 s (4d6734d) |
+| CI | about 20 minutes | 643 s in a clean clone with an empty HOME, 8 threads (2f59d23), the 1.1 bench and mutants among it | 365 s (4d6734d) |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | 30 of 30, 18 of 20; survivors 92 and 94 proved to change no output (94 under a stated assumption) | 30 of 30, 18 of 20 |
 | coverage | 90% of lines and branches | 98.7% lines, 97.9% branches | 98.3%, 97.4% |
-| frozen 1.0 database | ports, pins, outline, clock tree and placement kept | kept; 245 cells added, 109 removed, 0 moved, 0 resized | |
-| nets routed again | at most 500 (the ECO's own bound) | 550: open, in `signoff/pending` | |
+| frozen 1.0 database | ports, pins, outline, clock tree and placement kept | kept; 245 cells added (bound 321), 109 removed (254), 0 moved (20), 0 resized (60) | |
+| nets routed again | at most 500 (the ECO's own bound) | 454, all with new, removed or changed pins (550 in run 013) | |
 | standard cells | about 32,000 | 29,364 logic cells | 29,257 |
 | core and die | square core at 53%, die at most 5,354,596 um2 | unchanged, 60.4% at sign-off | 60.3% |
-| setup, every mode, slow and fast corners | 0 or better | +0.058 ns (func and bist, slow), shift +1.112 ns; TNS 0 | +0.051 ns, shift +1.128 ns |
+| setup, every mode, slow and fast corners | 0 or better | +0.055 ns (func and bist, slow), shift +1.057 ns; TNS 0 | +0.051 ns, shift +1.128 ns |
 | hold, every mode and corner | 0 or better | +0.072 ns (fast corner) | +0.072 ns |
 | slew, capacitance and fanout | no miss but the output pads into the board load | none | none |
 | macro input slew in the macro's own measure | at most 0.595 ns | 2,032 pins under 0.595 ns on extracted wires | 2,032 pins at or under 0.476 ns at global route |
 | mean clock arrival, slow corner | bus_clk at most 3.5 ns | bus_clk insertion 2.34 ns | 2.32 ns |
 | detailed routing, antennas | no violation | none | none |
-| static IR drop at the workload power | 1.6% (2% at 1.25 times) | VSS 0.63% (7.54 mV), VDD 0.43% (5.15 mV) | VSS 0.63%, VDD 0.43% |
+| static IR drop at the workload power | 1.6% (2% at 1.25 times) | VSS 0.63% (7.54 mV), VDD 0.43% (5.16 mV) | VSS 0.63%, VDD 0.43% |
 | supply electromigration at 1.25 times the workload power | under 60% of the LEF DC limit | 46.7% (Metal1) | 46.8% |
-| clock trunks, pad to first buffer level | twice minimum width, doubled vias | passes: 60 segments at 0.4 um or wider, 36 vias, none single-cut | passes: 133 segments, 62 vias |
+| clock trunks, pad to first buffer level | twice minimum width, doubled vias | passes: 133 segments at 0.4 um or wider, 62 vias, none single-cut (the trunks of 1.0, held by the ECO) | passes: 133 segments, 62 vias |
 | power, workload | none | 76.9 mW | 77.1 mW |
 | DRC, LVS | clean, no waiver | DRC 0 markers, LVS clean | same |
 | equivalence and RTL comparison | all points agree | with the resynthesized netlist and the 1.1 RTL | with 1.0 |
 | gate-level bench, every netlist | passes | 18 runs, March C- on all ten macros and errorlog on the final netlist among them | 16 runs |
 | Murphi models | each under five minutes | unchanged | 168 s, 51 s and 62 s (c17fa21) |
+
+## Open
+
+Both releases are signed off with nothing in `signoff/pending`. Still open:
+
+- The meeting of a 1.1 clear with a BIST failure in one core cycle, and log
+  source 6, cannot be made from the pins with the kit's SRAM models; late
+  responses for the clear tests are made by stopping `core_clk` in the
+  testbench (doc/verification.rst, Release 1.1).
+- With the 1.1 clear, software cannot always tell a refused clear from an
+  accepted one followed by new errors (doc/integration.rst, Limitations).
+- Mutants 92 and 94 survive the bench; they are proved to change no output,
+  94 under the tenure-timing assumption stated in doc/verification.rst.
+- The ECO's access step judges a pin by the largest Via1 enclosure grown by
+  the spacing, so it may move a new cell that could have stayed (runs/014).
 
 ## Documents
 
