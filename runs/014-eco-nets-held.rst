@@ -124,6 +124,15 @@ The lock is not applicable in a clone without the locked limits beside it;
 change no output, 94 under the tenure-timing assumption of the
 verification plan).
 
+The 1.0 database is unchanged by this run. ``make signoff-1-0`` in the same
+clone at 9387b53 gave::
+
+  SIGNOFF PASS kanpur_sf: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+  MUTANT PROOFS PASS
+
+with every own check on 1.0 passing and its bad case failing (electromigration
+46.76% on Metal1, clock trunks 133 segments and 62 vias), and exited 0.
+
 Own checks on the ECO database
 ------------------------------
 
