@@ -3,8 +3,8 @@
 # hold_net sets a net's wire aside and puts a copy with FIXED paths in its
 # place, which the detailed router neither rips up nor writes back;
 # release_held_nets deletes the copies and attaches the original wires
-# again. Wires are decoded with the procedures of the 1.0 trunk step, read
-# from flow/trunk.tcl without running the step.
+# again. Wires are decoded, and turned into shapes, with the procedures of
+# the 1.0 trunk step, read from flow/trunk.tcl without running the step.
 
 set file [open [file join [file dirname [info script]] trunk.tcl]]
 set text [read $file]
@@ -14,7 +14,7 @@ set loaded {}
 foreach line [split $text "\n"] {
   append command $line "\n"
   if {[info complete $command]} {
-    if {[regexp {^proc (\S+) } $command -> name] && $name in {wire_steps segment_box place_box via_boxes}} {
+    if {[regexp {^proc (\S+) } $command -> name] && $name in {wire_steps segment_box place_box via_boxes step_shapes}} {
       eval $command
       lappend loaded $name
     } elseif {[regexp {^(set trunk_opcodes |foreach name \{PATH )} $command]} {
@@ -24,65 +24,8 @@ foreach line [split $text "\n"] {
     set command ""
   }
 }
-if {[lsort $loaded] ne {opcodes opcodes place_box segment_box via_boxes wire_steps}} {
+if {[lsort $loaded] ne {opcodes opcodes place_box segment_box step_shapes via_boxes wire_steps}} {
   error "flow/trunk.tcl: the wire decoder was not found whole (read: $loaded)"
-}
-
-# Shapes of decoded steps: {box layer xmin ymin xmax ymax} for segments and
-# patches, {via via x y} for vias. The routed database holds only paths,
-# points, technology vias and patches; any other step stops the stage.
-# A point without an extension of its own extends a segment by half the
-# path's width, as in the trunk step.
-proc held_shapes {net steps} {
-  set shapes {}
-  set layer NULL
-  set point {}
-  set ndr NULL
-  foreach step $steps {
-    switch [lindex $step 0] {
-      path {
-        lassign $step kind layer type rule
-        set width [expr {$rule eq "NULL" ? [$layer getWidth] : [$rule getWidth]}]
-        set ndr [expr {$rule eq "NULL" ? "NULL" : [$rule getNonDefaultRule]}]
-        set point {}
-      }
-      point {
-        lassign $step kind x y extension
-        if {[llength $point] == 3 && ([lindex $point 0] != $x || [lindex $point 1] != $y)} {
-          lappend shapes [list box $layer {*}[segment_box {*}$point $x $y $extension $width]]
-        }
-        set point [list $x $y $extension]
-      }
-      tech_via {
-        set via [lindex $step 1]
-        lassign $point x y
-        lappend shapes [list via $via $x $y]
-        if {[[$via getBottomLayer] getName] eq [$layer getName]} {
-          set layer [$via getTopLayer]
-        } else {
-          set layer [$via getBottomLayer]
-        }
-        set width [$layer getWidth]
-        if {$ndr ne "NULL" && [$ndr getLayerRule $layer] ne "NULL"} {
-          set width [[$ndr getLayerRule $layer] getWidth]
-        }
-        set point [list $x $y {}]
-      }
-      rect {
-        if {[llength $step] != 5} {
-          error "[$net getName]: a patch without its offsets"
-        }
-        lassign $step kind dx0 dy0 dx1 dy1
-        lassign $point x y
-        lappend shapes [list box $layer [expr {$x + min($dx0, $dx1)}] [expr {$y + min($dy0, $dy1)}] \
-          [expr {$x + max($dx0, $dx1)}] [expr {$y + max($dy0, $dy1)}]]
-      }
-      default {
-        error "[$net getName]: wire step [lindex $step 0] is not handled"
-      }
-    }
-  }
-  return $shapes
 }
 
 set held_nets {}
@@ -191,15 +134,8 @@ proc shape_index {keep_nets} {
   foreach net $keep_nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-      foreach shape [held_shapes $net [wire_steps $wire]] {
-        if {[lindex $shape 0] eq "via"} {
-          lassign $shape kind via x y
-          foreach box [via_boxes $via $x $y] {
-            index_shape [$net getName] {*}$box
-          }
-        } else {
-          index_shape [$net getName] {*}[lrange $shape 1 5]
-        }
+      foreach shape [step_shapes [wire_steps $wire]] {
+        index_shape [$net getName] {*}$shape
       }
     }
     foreach swire [$net getSWires] {
