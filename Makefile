@@ -2,15 +2,18 @@ SHELL := /bin/bash
 THREADS ?= 8
 SIGNOFF_CONFIG := signoff/kanpur_sf.toml
 SIGNOFF_ECO1 := signoff/kanpur_sf_eco1.toml
+SIGNOFF_SPARES := signoff/kanpur_sf_spares.toml
 SIGNOFF_FLAGS ?=
 
-.PHONY: all ci bench bench-eco1 early signoff signoff-1-0 signoff-eco1 clean mutant-proofs
+.PHONY: all ci bench bench-eco1 early signoff signoff-1-0 signoff-eco1 signoff-spares clean mutant-proofs
 
 all: place
 
 include flow/flow.mk
 include flow/views.mk
 include flow/eco1.mk
+include flow/spares.mk
+include tests/spares/spares.mk
 include tests/log_clear/log_clear.mk
 include tests/four_state/four_state.mk
 include tests/insertion.mk
@@ -36,13 +39,14 @@ early: $(FLOW_DIR)/place.odb
 
 ci: bench bench-eco1 four-state four-state-case place early floorplan-check floorplan-check-case
 
-# whole sign-off from a clean checkout: 1.0 and the 1.1 ECO to GDS, the command
-# on both, then the project's own checks on both databases
+# whole sign-off from a clean checkout: 1.0, the 1.1 ECO and the 1.2 spares to
+# GDS, the command on each, then the project's own checks on each database
 # the own checks run even when the command fails, and its exit status is kept
-signoff: gds views eco-gds eco-views
+signoff: gds views eco-gds eco-views spares-gds spares-views
 	status=0; \
 	$(MAKE) signoff-1-0 || status=1; \
 	$(MAKE) signoff-eco1 || status=1; \
+	$(MAKE) signoff-spares || status=1; \
 	exit $$status
 
 signoff-1-0:
@@ -58,5 +62,11 @@ signoff-eco1:
 	$(MAKE) -k eco-checks || status=1; \
 	exit $$status
 
+signoff-spares:
+	status=0; \
+	signoff run $(SIGNOFF_SPARES) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/kanpur_sf_spares || status=$$?; \
+	$(MAKE) -k spares-checks || status=1; \
+	exit $$status
+
 clean:
-	rm -rf build/flow build/signoff build/scan build/four_state build/insertion build/macro_pins build/eco
+	rm -rf build/flow build/signoff build/scan build/four_state build/insertion build/macro_pins build/eco build/spares

@@ -498,6 +498,84 @@ iterations. With the new cells moved off the kept wires first, the detailed
 route is clean after four iterations and only the nets of the change differ
 from 1.0 (runs/014).
 
+Release 1.2 spare cells
+-----------------------
+
+Release 1.2 keeps the 1.1 logic and adds spare cells to its base, so that a
+later fix of a few gates needs new metal and via masks only. ``make
+spares-route`` runs the steps from ``flow/spares.mk`` in ``build/spares`` on
+the 1.1 final database.
+
+A group holds the cells below. Drive 2 is used where the library has it, so
+that a spare can drive a repair net across its area.
+
+========================  =====  ==========================================
+Master                    Count  Inputs
+========================  =====  ==========================================
+``sg13g2_nand2_2``        2      A, B tied low
+``sg13g2_nor2_2``         2      A, B tied low
+``sg13g2_inv_2``          2      A tied low
+``sg13g2_mux2_2``         1      A0, A1, S tied low
+``sg13g2_a21oi_2``        1      A1, A2, B1 tied low
+``sg13g2_o21ai_1``        1      A1, A2, B1 tied low (no drive 2)
+``sg13g2_xor2_1``         1      A, B tied low (no drive 2)
+``sg13g2_buf_4``          1      A tied low
+``sg13g2_sdfrbpq_1``      2      D, SCD, SCE tied low, RESET_B tied high,
+                                 CLK on a clock leaf
+``sg13g2_tielo``          4      drives at most seven inputs
+``sg13g2_tiehi``          1      drives the two RESET_B pins
+========================  =====  ==========================================
+
+The 28 tied-low inputs of a group would give one tie cell more than
+Liberty's fanout limit of 8, so a group has four tie-low cells and 18 cells
+in all (294 um2). Outputs are left open.
+
+Placement (``flow/spares_place.tcl``, on the 1.1 database with its fillers
+removed) works in these steps, each saving its database:
+
+#. Anchors: a grid of 150 um over the core. A point with no logic cell
+   within 110 um is dropped, and one over a macro, a blockage or the
+   keep-out, or without room for a group within 25 um, moves to the nearest
+   point with room. Extra anchors are then added where logic cells are still
+   out of reach, beside the keep-out, the macros and in the macro channels.
+   Two blocks of registers are packed to 99%, and their groups spread wider.
+#. Each cell goes to the nearest free site-aligned place in a row of its
+   orientation, within 60 um of the anchor (or 120 or 240 um where the
+   flip-flops find no gap), and is named ``spare_<row>_<column>_<cell><n>``
+   after the anchor's row and site.
+#. Ties: each tie-low cell takes the seven nearest tied inputs of its group.
+#. Clocks: each spare flip-flop joins the nearest ungated leaf (a net from a
+   tree buffer to registers and the tree's dummy loads only) of the clock
+   that most registers within 50 um use, with fewer than eight loads, and
+   not a leaf whose registers start or end a setup path within 0.5 ns at
+   the slow corner or end a hold path within 0.15 ns at the fast corner.
+#. The 1.1 access step moves a spare whose access points lie near a kept
+   wire; a spare it leaves covered searches 60 um and 16 rows.
+#. Spares are set FIXED and dont_touch, since dont_touch refuses the
+   connection edits of the steps above, and the fillers go back.
+
+Routing (``flow/spares_route.tcl``) routes only the tie nets and the clock
+leaves that gained a flip-flop, with every other net held as in 1.1.
+
+Run 015 placed 87 groups (73 on the grid, 12 extra, 2 in dense logic), 1,566
+cells, 435 tie nets and 101 changed clock leaves; the worst logic cell lies
+102.6 um from a spare. Its detailed route left 81 markers after eight
+iterations, 76 of them at spare cells, mostly flip-flops whose clock or tie
+wire cannot leave the pin without crossing a held wire. Release 1.2 is
+therefore not routed clean yet (README, Open).
+
+Taking a spare into use
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change clears dont_touch on the spares that it uses, disconnects
+their inputs from the tie nets, connects them to the logic, sets dont_touch
+again and routes only the changed nets with the others held. It adds the
+names to the list of spares in use, writes ``doc/spares.csv`` again with
+``make spare-list SPARES_USED=...``, and keeps ``base_layers`` in its own
+``[frozen]`` table. It must run the spare check (``make spare-check``), the
+sign-off with its own configuration, and the own checks of ``make
+spares-checks``.
+
 Limitations
 -----------
 

@@ -272,3 +272,70 @@ sign-off configuration.
      - The ECO's design is the patched RTL copy, so the RTL comparison is
        made against release 1.1.
      - the ECO's sign-off, rtl check against the patched RTL
+
+Release 1.2
+-----------
+
+The first plan of release 1.2 (spare cells on the 1.1 base) was rewritten
+after the faults below were shown against the requirements. The routing of
+1.2 is still open (README, Open), so the sign-off items named here have not
+run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Spare flip-flops with their clock tied low are about 150 unclocked
+       register pins, which the constraint check rejects, and a fix that
+       uses one needs a clock anyway.
+     - serious
+     - Each spare flip-flop joins the nearest ungated clock leaf with room
+       below the fanout limit; the flops stay off the scan chains, and the
+       frozen clock-tree item excepts them by name.
+     - Spare rules of the floorplan check (``spare_inputs``); the 1.2
+       sign-off (constrained, frozen) and the scan shift simulation on the
+       1.2 netlist, not yet run.
+   * - S2
+     - Every site that a spare takes held a 1.1 filler, so the frozen
+       placement item or the cells-added goal fails on fillers; an antenna
+       diode fails the same way.
+     - serious
+     - Fillers and diodes are not counted by the frozen check, as in 1.1;
+       the goal counts the 1,566 spare cells exactly.
+     - ``signoff/kanpur_sf_spares.toml`` goals, not yet run.
+   * - S3
+     - 70 to 80 groups of 272 um2 are about 3% of the logic's area, not 2%.
+     - minor
+     - Stated with the real mix of 18 cells (294 um2) and 87 groups, and
+       utilization given with and without spares.
+     - Run 015 placement (``spare_count``).
+   * - S4
+     - On a 150 um grid a cell at the centre of a square is 106 um from each
+       point before the group's spread, and cells beside the keep-out are
+       146 um from a group.
+     - minor
+     - The rule is 125 um from a logic cell to a cell of a complete group,
+       with extra groups beside the keep-out, the macros and in the
+       channels.
+     - ``spare_cover`` (worst 102.6 um in run 015) and its missing-group
+       case.
+   * - S5
+     - A dont_touch instance refuses connection edits, so the tie step, and
+       any change that uses a spare, stops at its first edit.
+     - minor
+     - dont_touch is set after the ties and clocks; a change clears it on
+       the spare that it uses and sets it again.
+     - ``flow/spares_place.tcl``; doc/backend.rst, Taking a spare into use.
+   * - S6
+     - The rules "every group complete, every input tied, no output
+       connected" fail on the first metal-only change that uses a spare.
+     - minor
+     - Completeness and distance hold on the base; the tie and open-output
+       rules apply to spares that the list marks unused.
+     - ``spare_inputs``, ``spare_outputs`` and the used-spare case.

@@ -496,8 +496,9 @@ the ``spi_sck`` domain.
    ``filter_set`` in the same write.
 
 Scan uses these pads. The chain order is written by the flow into
-``build/scan/chains.txt``, with chains of 1,201 and 1,202 cells as the
-Kanpur-SF scan document lists them.
+``build/scan/chains.txt``. The chains hold 1,398, 1,397, 1,398 and 1,396
+flip-flops and one lockup latch each, as the Kanpur-SF scan document lists
+them, so N bits pass through every chain in 1,398 + N shift cycles.
 
 .. list-table::
    :header-rows: 1

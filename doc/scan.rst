@@ -13,8 +13,13 @@ Chains
 ------
 
 Each chain starts in the bus clock domain, passes one lockup latch and ends in
-the core domain. The figures are those of the present synthesis. The flow
-derives them anew at each run.
+the core domain. The figures below were counted on the final databases of
+run 014, ``build/flow/final.odb`` for release 1.0 and
+``build/eco/flow/final.odb`` for release 1.1, by tracing each chain from its
+scan input through the SCD and Q pins of its flip-flops, its lockup latch and
+the buffers on the way to its scan output. Both databases give the same
+chains, in the order of the chain list, because the ECO of release 1.1 adds no
+flip-flop.
 
 .. list-table::
    :header-rows: 1
@@ -22,43 +27,49 @@ derives them anew at each run.
    * - Chain
      - Scan input
      - Scan output
-     - Bus flip-flops
-     - Core flip-flops
-     - Length
+     - Flip-flops
+     - ``bus_clk`` flip-flops
+     - ``core_clk`` flip-flops
      - Lockup latch
    * - 0
      - ``bus_a[5]``
      - ``snp_en[0]``
+     - 1,398
      - 190
-     - 1,012
-     - 1,202
+     - 1,208
      - ``scan_lockup_0``
    * - 1
      - ``bus_a[6]``
      - ``snp_en[1]``
+     - 1,397
      - 190
-     - 1,012
-     - 1,202
+     - 1,207
      - ``scan_lockup_1``
    * - 2
      - ``bus_a[7]``
      - ``snp_en[2]``
-     - 190
-     - 1,012
-     - 1,202
+     - 1,398
+     - 191
+     - 1,207
      - ``scan_lockup_2``
    * - 3
      - ``bus_a[8]``
      - ``snp_en[3]``
-     - 189
-     - 1,012
-     - 1,201
+     - 1,396
+     - 188
+     - 1,208
      - ``scan_lockup_3``
+
+The four chains hold 5,589 of the 5,643 scan flip-flops. The other 54 are the
+``spi_sck`` flip-flops described below. The spare flip-flops that release 1.2
+adds to the base layers are on no chain, so the chains of release 1.2 have the
+lengths of release 1.1.
 
 The stage writes the order of the chains to ``build/scan/chains.txt``. This
 list is the chain description for the tester and for the shift simulation. A
 line ``chain N in PORT out PORT length L`` opens each chain, followed by one
-line per cell from the scan input on, ``flop NAME`` or ``lockup NAME``.
+line per cell from the scan input on, ``flop NAME`` or ``lockup NAME``. The
+length L counts the flip-flops and not the latch.
 
 Flip-flops off the chains
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -260,6 +271,11 @@ lengths and exchange their tails. The target fails if the simulation passes.
        0 and 3 pass
      - 161 s on one CPU
      - 0.3 s
+
+The 1,654 cycles are the 1,398 flip-flops of the longest chain plus the
+256-bit window, because the lockup latch passes its bit on within the scan
+period in which it was launched.
+Run 014 gave the same results on the final databases of both releases.
 
 The simulation has no delays. It proves the connection and order of the
 chains and the entry into scan mode, not the shift timing, which the shift mode

@@ -1,14 +1,11 @@
-# Pin access of the new cells
-# Sourced by the placement stage with the fillers out, after repair. The
-# routing stage keeps every wire of 1.0 that the change does not touch, so a
-# new cell whose pin has its access point under such a wire could only be
-# reached by moving that wire. Each such cell is moved to the nearest free
-# place in a row of the same orientation, within 24 um and six rows, where
-# no kept shape comes near any of its access points. Only new cells move;
-# a cell with no such place stays and is reported.
-
+# shape and access procedures
 source [file join [file dirname [info script]] eco1_hold.tcl]
 
+# kept wires
+# The routing stage keeps the wire of every net that the change does not
+# touch, so a new cell whose access point lies under such a wire could be
+# reached only by moving that wire. The caller sets new_insts, the cells that
+# may move, and touched, the other nets that are routed again.
 set route_nets [dict create]
 foreach inst $new_insts {
   if {[catch {$inst getName}]} {
@@ -35,6 +32,7 @@ shape_index $keep_nets
 
 # free places: rows, and the boxes of every placed instance and blockage in
 # buckets of 10 um
+# The fillers must be out before this step, or no site is free.
 set occupied_bucket [expr {10 * [$block getDbUnitsPerMicron]}]
 set occupied [dict create]
 proc occupy {key_name x0 y0 x1 y1} {
@@ -85,6 +83,11 @@ foreach row [$block getRows] {
 }
 set rows [lsort -integer -index 0 $rows]
 
+# new cells away from kept wires
+# A new cell whose access points lie near kept shapes moves to the nearest
+# free place in a row of the same orientation where they do not. A cell with
+# no such place in reach stays and is reported, since the router may still
+# reach its pins.
 set dbu [$block getDbUnitsPerMicron]
 set reach_x [expr {24 * $dbu}]
 set reach_rows 6

@@ -1,11 +1,6 @@
-# Holding nets through an ECO's routing, and finding where new cells' pins
-# lie under kept wires
-# hold_net sets a net's wire aside and puts a copy with FIXED paths in its
-# place, which the detailed router neither rips up nor writes back;
-# release_held_nets deletes the copies and attaches the original wires
-# again. Wires are decoded, and turned into shapes, with the procedures of
-# the 1.0 trunk step, read from flow/trunk.tcl without running the step.
-
+# wire decoder of the trunk step
+# The procedures that decode wires and turn them into shapes are read from
+# flow/trunk.tcl by name, without running the step.
 set file [open [file join [file dirname [info script]] trunk.tcl]]
 set text [read $file]
 close $file
@@ -28,6 +23,7 @@ if {[lsort $loaded] ne {opcodes opcodes place_box segment_box step_shapes via_bo
   error "flow/trunk.tcl: the wire decoder was not found whole (read: $loaded)"
 }
 
+# held nets
 set held_nets {}
 set held_wires [dict create]
 
@@ -81,6 +77,7 @@ proc hold_net {net} {
   lappend ::held_nets $net
 }
 
+# copies deleted, original wires attached again
 proc release_held_nets {} {
   foreach net $::held_nets {
     lassign [dict get $::held_wires [$net getName]] wire copy
@@ -97,7 +94,7 @@ proc release_held_nets {} {
   set ::held_wires [dict create]
 }
 
-# Access points
+# access points
 # The detailed router reaches a cell pin only at the access point that pin
 # access chose for it, through a Via1 there. Pin access looks at the cell
 # and its neighbours, not at wires, so a kept wire over that point makes a

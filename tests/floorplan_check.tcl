@@ -29,6 +29,332 @@ proc overlaps {box x0 y0 x1 y1} {
   expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}
 }
 
+# keep-out: the southeast square, a quarter of the core side
+set side [expr {[$core dx] / 4}]
+set keepout [list [expr {[$core xMax] - $side}] [$core yMin] [$core xMax] [expr {[$core yMin] + $side}]]
+lassign $keepout keep_x0 keep_y0 keep_x1 keep_y1
+
+# spare cells
+# With FLOOR_CHECK_SPARES set to the spare list, only the spare rules run.
+# The group rules hold after a metal-only change too, since such a change
+# neither moves nor removes a cell.
+if {[info exists ::env(FLOOR_CHECK_SPARES)]} {
+  set group_masters {
+    nand1 sg13g2_nand2_2 nand2 sg13g2_nand2_2 nor1 sg13g2_nor2_2 nor2 sg13g2_nor2_2
+    inv1 sg13g2_inv_2 inv2 sg13g2_inv_2 mux1 sg13g2_mux2_2 aoi1 sg13g2_a21oi_2
+    oai1 sg13g2_o21ai_1 xor1 sg13g2_xor2_1 buf1 sg13g2_buf_4
+    dff1 sg13g2_sdfrbpq_1 dff2 sg13g2_sdfrbpq_1
+    tielo1 sg13g2_tielo tielo2 sg13g2_tielo tielo3 sg13g2_tielo tielo4 sg13g2_tielo
+    tiehi1 sg13g2_tiehi
+  }
+
+  # spares by group
+  set spares {}
+  set groups {}
+  set misnamed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} {
+      continue
+    }
+    dict set spares $name $inst
+    if {[regexp {^spare_(\d+_\d+)_([a-z]+\d+)$} $name -> group kind]} {
+      dict set groups $group $kind $inst
+    } else {
+      lappend misnamed $name
+    }
+  }
+
+  # spare list
+  set listed {}
+  set in_use {}
+  set list_faults {}
+  if {[catch {open $::env(FLOOR_CHECK_SPARES)} file]} {
+    lappend list_faults "cannot read $::env(FLOOR_CHECK_SPARES)"
+  } else {
+    foreach line [split [read $file] \n] {
+      if {$line eq "" || [string match #* $line] || [string match name,* $line]} {
+        continue
+      }
+      set fields [split $line ,]
+      lassign $fields name master x y orient group use
+      if {[llength $fields] != 7 || ![string is double -strict $x] || ![string is double -strict $y] || $use ni {yes no}} {
+        lappend list_faults "bad line '$line'"
+        continue
+      }
+      dict set listed $name [list $master [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] $orient $group]
+      if {$use eq "yes"} {
+        dict set in_use $name 1
+      }
+    }
+    close $file
+  }
+  dict for {name inst} $spares {
+    if {![dict exists $listed $name]} {
+      lappend list_faults "$name unlisted"
+      continue
+    }
+    # places agree within half of the list's 0.01 um step
+    lassign [dict get $listed $name] master x y orient group
+    lassign [$inst getLocation] inst_x inst_y
+    if {$master ne [[$inst getMaster] getName] || abs($x - $inst_x) > 5 || abs($y - $inst_y) > 5
+        || $orient ne [$inst getOrient] || ![string match spare_${group}_* $name]} {
+      lappend list_faults "$name is [[$inst getMaster] getName] at [um $inst_x] [um $inst_y] [$inst getOrient]"
+    }
+  }
+  foreach name [dict keys $listed] {
+    if {![dict exists $spares $name]} {
+      lappend list_faults "$name missing"
+    }
+  }
+
+  # counts
+  set by_master {}
+  foreach inst [dict values $spares] {
+    dict incr by_master [[$inst getMaster] getName]
+  }
+  set used 0
+  foreach name [dict keys $in_use] {
+    if {[dict exists $spares $name]} {
+      incr used
+    }
+  }
+  result spare_count [expr {[dict size $spares] > 0}] \
+    "[dict size $groups] groups, [dict size $spares] spares, $used in use, by master: [lsort -stride 2 $by_master]"
+  result spare_list [expr {[dict size $spares] > 0 && [llength $list_faults] == 0}] \
+    "[dict size $listed] listed, [dict size $spares] in the database, [llength $list_faults] differences [lrange $list_faults 0 3]"
+
+  # complete groups
+  set complete {}
+  set incomplete {}
+  dict for {group cells} $groups {
+    set faults {}
+    dict for {kind master} $group_masters {
+      if {![dict exists $cells $kind]} {
+        lappend faults "no $kind"
+        continue
+      }
+      set inst [dict get $cells $kind]
+      if {[[$inst getMaster] getName] ne $master} {
+        lappend faults "$kind is [[$inst getMaster] getName]"
+      }
+      if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+        lappend faults "$kind not FIXED"
+      }
+    }
+    foreach kind [dict keys $cells] {
+      if {![dict exists $group_masters $kind]} {
+        lappend faults "extra $kind"
+      }
+    }
+    if {[llength $faults] == 0} {
+      lappend complete $group
+    } else {
+      lappend incomplete "$group ([join $faults {, }])"
+    }
+  }
+  result spare_groups [expr {[llength $complete] > 0 && [llength $incomplete] == 0 && [llength $misnamed] == 0}] \
+    "[llength $complete] complete groups of 18 cells, [llength $incomplete] incomplete and [llength $misnamed] misnamed [lrange [concat $incomplete $misnamed] 0 2]"
+
+  # forbidden areas: macros, keep-out, outside the core
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      lappend macros $inst
+    }
+  }
+  set forbidden {}
+  dict for {name inst} $spares {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend forbidden "$name outside the core"
+    } elseif {[overlaps $box {*}$keepout]} {
+      lappend forbidden "$name in the keep-out"
+    } else {
+      foreach macro $macros {
+        set macro_box [$macro getBBox]
+        if {[overlaps $box [$macro_box xMin] [$macro_box yMin] [$macro_box xMax] [$macro_box yMax]]} {
+          lappend forbidden "$name over [$macro getName]"
+        }
+      }
+    }
+  }
+  result spare_places [expr {[dict size $spares] > 0 && [llength $forbidden] == 0}] \
+    "[llength $forbidden] spares over a macro, in the keep-out or outside the core [lrange $forbidden 0 3]"
+
+  # logic within 125 um of a complete group
+  # Cells of complete groups are sorted into bins of the limit's size, so
+  # that a covered cell needs only the nine bins around it. Only cells beyond
+  # the limit are measured against every spare, for the worst distance.
+  set limit [expr {125.0 * $dbu}]
+  set bins {}
+  set points {}
+  foreach group $complete {
+    foreach inst [dict values [dict get $groups $group]] {
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+      dict lappend bins [expr {int($x / $limit)}],[expr {int($y / $limit)}] [list $x $y]
+      lappend points [list $x $y]
+    }
+  }
+  set logic 0
+  set uncovered 0
+  set worst 0.0
+  set worst_cell "none"
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set master_name [$master getName]
+    if {![string match CORE* [$master getType]] || ![$inst isPlaced] || [string match spare_* [$inst getName]]
+        || [string match sg13g2_fill_* $master_name] || $master_name eq "sg13g2_antennanp"} {
+      continue
+    }
+    incr logic
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set column [expr {int($x / $limit)}]
+    set row [expr {int($y / $limit)}]
+    set nearest Inf
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        set key [expr {$column + $dx}],[expr {$row + $dy}]
+        if {[dict exists $bins $key]} {
+          foreach point [dict get $bins $key] {
+            set distance [expr {hypot($x - [lindex $point 0], $y - [lindex $point 1])}]
+            if {$distance < $nearest} {
+              set nearest $distance
+            }
+          }
+        }
+      }
+    }
+    if {$nearest > $limit} {
+      incr uncovered
+      foreach point $points {
+        set distance [expr {hypot($x - [lindex $point 0], $y - [lindex $point 1])}]
+        if {$distance < $nearest} {
+          set nearest $distance
+        }
+      }
+    }
+    if {$nearest > $worst} {
+      set worst $nearest
+      set worst_cell [$inst getName]
+    }
+  }
+  set worst_text [expr {$worst == Inf ? "no complete group" : "[um $worst] um"}]
+  result spare_cover [expr {[llength $points] > 0 && $uncovered == 0}] \
+    "$uncovered of $logic logic cells beyond 125 um of a complete group, worst $worst_text at $worst_cell"
+
+  # unused spares: inputs tied in their own group, clocks on leaf nets
+  set unused 0
+  set input_faults {}
+  set output_faults {}
+  dict for {name inst} $spares {
+    if {[dict exists $in_use $name]} {
+      continue
+    }
+    incr unused
+    set group [lindex [regexp -inline {^spare_(\d+_\d+)_} $name] 1]
+    set master_name [[$inst getMaster] getName]
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal]} {
+        if {$net ne "NULL" && $master_name ni {sg13g2_tielo sg13g2_tiehi}} {
+          lappend output_faults "$name/$pin on [$net getName]"
+        }
+        continue
+      }
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {$net eq "NULL"} {
+        lappend input_faults "$name/$pin open"
+        continue
+      }
+      set sources {}
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          lappend sources $other
+        }
+      }
+      set source [lindex $sources 0]
+      set source_name [expr {$source eq "" ? "" : "[[$source getInst] getName]/[[$source getMTerm] getName]"}]
+      # A leaf net is a clock net driven by one buffer of the tree and
+      # feeding no further buffer. The tree's dummy loads (clkload*) are
+      # buffers whose output is open, and do not count.
+      if {$pin eq "CLK"} {
+        set leaf [expr {[llength $sources] == 1 && [llength [$net getBTerms]] == 0 && [$net getSigType] eq "CLOCK"
+          && [string match sg13g2_buf_* [[[$source getInst] getMaster] getName]]}]
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal] && [string match sg13g2_buf_* [[[$load getInst] getMaster] getName]]
+              && [[[$load getInst] findITerm X] getNet] ne "NULL"} {
+            set leaf 0
+          }
+        }
+        set good $leaf
+      } elseif {$pin eq "RESET_B"} {
+        set good [regexp "^spare_${group}_tiehi\\d+/L_HI\$" $source_name]
+      } else {
+        set good [regexp "^spare_${group}_tielo\\d+/L_LO\$" $source_name]
+      }
+      if {!$good || [llength $sources] != 1 || [llength [$net getBTerms]] != 0} {
+        lappend input_faults "$name/$pin on [$net getName] from [expr {$source_name eq "" ? "no driver" : $source_name}]"
+      }
+    }
+  }
+  result spare_inputs [expr {[dict size $spares] > 0 && [llength $input_faults] == 0}] \
+    "$unused unused spares, [llength $input_faults] inputs off their group's ties or clock leaf [lrange $input_faults 0 3]"
+  result spare_outputs [expr {[dict size $spares] > 0 && [llength $output_faults] == 0}] \
+    "[llength $output_faults] outputs of unused spares connected [lrange $output_faults 0 3]"
+
+  # tie cells: at most 8 loads, and only unused spares of their own group
+  set ties 0
+  set most 0
+  set tie_faults {}
+  dict for {name inst} $spares {
+    if {[[$inst getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi}} {
+      continue
+    }
+    incr ties
+    set group [lindex [regexp -inline {^spare_(\d+_\d+)_} $name] 1]
+    set net NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      set load_name [[$iterm getInst] getName]
+      if {$load_name eq $name} {
+        continue
+      }
+      incr loads
+      if {![dict exists $in_use $name] && (![$iterm isInputSignal] || ![string match spare_${group}_* $load_name] || [dict exists $in_use $load_name])} {
+        lappend tie_faults "$name drives $load_name/[[$iterm getMTerm] getName]"
+      }
+    }
+    if {![dict exists $in_use $name] && [llength [$net getBTerms]] > 0} {
+      lappend tie_faults "$name drives a port"
+    }
+    if {$loads > 8} {
+      lappend tie_faults "$name has $loads loads"
+    }
+    set most [expr {max($most, $loads)}]
+  }
+  result spare_tie_nets [expr {$ties > 0 && [llength $tie_faults] == 0}] \
+    "$ties tie cells, at most $most loads on one, [llength $tie_faults] faults [lrange $tie_faults 0 3]"
+
+  puts "floorplan_check: $passed passed, $failed failed"
+  exit [expr {$failed > 0}]
+}
+
 # utilization
 # Standard cells and macros over the whole core, keep-out included: 53% of
 # the scan netlist at the floorplan, and the repair buffers of placement
@@ -51,11 +377,7 @@ result utilization [expr {abs($utilization - 53.0) <= 2.0}] \
 result core_square [expr {abs([$core dx] - [$core dy]) < $dbu}] \
   "[um [$core dx]] by [um [$core dy]] um"
 
-# keep-out: the southeast square, a quarter of the core side
-set side [expr {[$core dx] / 4}]
-set keepout [list [expr {[$core xMax] - $side}] [$core yMin] [$core xMax] [expr {[$core yMin] + $side}]]
-lassign $keepout keep_x0 keep_y0 keep_x1 keep_y1
-
+# keep-out
 set intruders {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isPad] && [[$inst getMaster] getType] ne "COVER" && [overlaps [$inst getBBox] {*}$keepout]} {

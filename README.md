@@ -35,6 +35,19 @@ checks), and every own check passed on the ECO database with its bad case
 failing. The known limits of
 both releases are listed in `doc/integration.rst` (Limitations).
 
+A clone does not always carry the tags, so the table below is the record of
+the releases.
+
+| Release | Signed-off design | Tag | Sign-off |
+|---|---|---|---|
+| 1.0 | 152dd7a, the flow of run 012 | `v1.0` at de94715 | run 012 at 152dd7a, and again in run 014 at 9387b53 |
+| 1.1 | ECO database built at 41c6453, signed off from a clean clone at 2f59d23 | `v1.1` at f017943 | run 014 at 2f59d23, recorded at 9387b53 |
+
+Between 2f59d23 and `v1.1` the flow changed only in `flow/eco1_hold.tcl`,
+which now takes the shape decoding from the trunk step. A placement run with
+it moved the same 138 cells by the same offsets, so the database of run 014
+stands for `v1.1`.
+
 ## Targets and results
 
 1.1 figures come from the ECO's sign-off in the clean clone of run 014
@@ -70,7 +83,25 @@ run; 1.0 figures come from the clean-clone sign-off of run 012 (152dd7a).
 
 ## Open
 
-Both releases are signed off with nothing in `signoff/pending`. Still open:
+Releases 1.0 and 1.1 are signed off with nothing in `signoff/pending`.
+Release 1.2 (spare cells on the 1.1 base) is not signed off and not tagged.
+Its placement stage (`make spares-place`, `flow/spares_place.tcl`) places 87
+spare groups of 18 cells (1,566 cells, 435 tie nets, 101 clock leaves that
+gain a spare flip-flop), and the spare rules of the floorplan check pass on
+that database (worst logic cell 102.6 um from a spare, run 015). Its routing
+stage (`flow/spares_route.tcl`) with every other net held left 81 markers
+after eight iterations, 76 of them at spare cells in dense logic (run 015),
+so no 1.2 GDS, view or sign-off run exists yet. Still open:
+
+- Release 1.2 routing: shorts between new tie and clock-leaf wires and held
+  wires at 28 spare flip-flops and a few other spares; the stage now moves
+  spares under markers to places with fewer kept Metal2 shapes and routes
+  their nets again, which has not yet completed a run.
+- A group holds 18 cells, not 15: four tie-low cells, because 28 tied inputs
+  on one tie cell would break Liberty's fanout limit of 8. 87 groups are
+  more than the planned 70 to 80, because two blocks of registers packed to
+  99% and the macro channels need groups of their own (doc/backend.rst,
+  Release 1.2 spare cells).
 
 - The meeting of a 1.1 clear with a BIST failure in one core cycle, and log
   source 6, cannot be made from the pins with the kit's SRAM models; late
