@@ -16,7 +16,7 @@ except = ["spare_*"]
 reason = "the spare groups are new cells whose outputs drive nothing, and their flip-flops are new sinks on clock leaves"
 
 # Bounds from the spare plan before the first run: 87 groups of 18 cells,
-# one tie net for each tie cell (435) and 105 clock leaves that gain a spare
+# one tie net for each tie cell (435) and 101 clock leaves that gain a spare
 # flip-flop.
 [[goal]]
 figure = "cells_added"
@@ -37,4 +37,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 540
+max = 536
