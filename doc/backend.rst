@@ -550,12 +550,38 @@ removed) works in these steps, each saving its database:
    not a leaf whose registers start or end a setup path within 0.5 ns at
    the slow corner or end a hold path within 0.15 ns at the fast corner.
 #. The 1.1 access step moves a spare whose access points lie near a kept
-   wire; a spare it leaves covered searches 60 um and 16 rows.
+   wire. That step judges the pins of signal nets only, so a spare whose
+   clock pin lies near a kept wire, or that the step left covered, searches
+   again with its clock pin judged: 60 um and 16 rows, then 120, 250 and 500
+   um. A flip-flop among the registers packed to 99% finds no gap with all
+   five pins clear nearby, and a few move over 100 um; their clock leaf and
+   ties stay those chosen above.
 #. Spares are set FIXED and dont_touch, since dont_touch refuses the
    connection edits of the steps above, and the fillers go back.
 
 Routing (``flow/spares_route.tcl``) routes only the tie nets and the clock
-leaves that gained a flip-flop, with every other net held as in 1.1.
+leaves that gained a flip-flop, with every other net held as in 1.1:
+
+#. The wires of those nets are removed, and the global router routes them
+   with the other wires taken as used tracks, no layer derated and 10
+   overflow iterations. At 100 iterations a clock leaf between two macros
+   was pushed round the macro column (1.2 mm of guide for 0.1 mm of pins).
+#. Every other net is held by a copy of its wire with FIXED paths, and the
+   detailed router runs five passes; later passes mended nothing among the
+   held wires and took over ten minutes each.
+#. A spare whose pins a marker lies beside (within 1 um across or a row
+   above or below), or else the spare of the marker's net nearest to it
+   within 15 um, moves to the free place within 40 um and ten rows (then
+   120, 250 and 500 um) with the fewest held Metal2 shapes over it and no
+   access point near a held wire. The round then saves its database and
+   ends, and the next round routes every spare net again in a new session,
+   up to six rounds: the detailed router keeps its own copy of the design
+   between calls in one session, so wires removed or cells moved after its
+   first call are not seen by it.
+#. Antennas are repaired with the other nets still held, the held wires go
+   back, and the stage stops if any marker is left. It reports the five
+   routed nets with the most wire against the half perimeter of their
+   pins.
 
 Run 015 placed 87 groups (73 on the grid, 12 extra, 2 in dense logic), 1,566
 cells, 435 tie nets and 101 changed clock leaves; the worst logic cell lies

@@ -15,7 +15,7 @@ spares-route: $(SPARE_FLOW)/final.odb
 spares-gds: $(SPARE_FLOW)/final.gds
 
 # spares on the 1.1 final database, then their ties and clock leaves routed
-STAMP_INPUTS_spares_place = flow/spares_place.tcl flow/eco1_access.tcl flow/eco1_hold.tcl flow/trunk.tcl $(FLOW_COMMON)
+STAMP_INPUTS_spares_place = flow/spares_place.tcl flow/spares_access.tcl flow/eco1_access.tcl flow/eco1_hold.tcl flow/trunk.tcl $(FLOW_COMMON)
 $(SPARE_FLOW)/spares_placed.odb: $(FLOW_STAMPS)/spares_place.sha1 $(ECO_FLOW)/final.odb
 	mkdir -p $(SPARE_FLOW)/logs
 	env FLOW_DIR=$(SPARE_FLOW) SPARES_START=$(ECO_FLOW)/final.odb \
@@ -23,10 +23,18 @@ $(SPARE_FLOW)/spares_placed.odb: $(FLOW_STAMPS)/spares_place.sha1 $(ECO_FLOW)/fi
 	  $(FLOW_OPENROAD) flow/spares_place.tcl > $(SPARE_FLOW)/logs/place.log 2>&1 \
 	  || (tail -30 $(SPARE_FLOW)/logs/place.log; exit 1)
 
-STAMP_INPUTS_spares_route = flow/spares_route.tcl flow/eco1_hold.tcl flow/trunk.tcl flow/extract.tcl $(FLOW_COMMON)
+STAMP_INPUTS_spares_route = flow/spares_route.tcl flow/spares_access.tcl flow/eco1_hold.tcl flow/trunk.tcl flow/extract.tcl $(FLOW_COMMON)
+# A round that moves spares writes spares_moved_<round>.odb and ends; the
+# next round starts from it in a session of its own, up to round 6.
 $(SPARE_FLOW)/final.odb: $(FLOW_STAMPS)/spares_route.sha1 $(SPARE_FLOW)/spares_placed.odb
-	env FLOW_DIR=$(SPARE_FLOW) $(FLOW_OPENROAD) flow/spares_route.tcl > $(SPARE_FLOW)/logs/route.log 2>&1 \
-	  || (tail -30 $(SPARE_FLOW)/logs/route.log; exit 1)
+	rm -f $(SPARE_FLOW)/final.odb $(SPARE_FLOW)/spares_moved_*.odb
+	for round in 1 2 3 4 5 6; do \
+	  env FLOW_DIR=$(SPARE_FLOW) SPARES_ROUND=$$round $(FLOW_OPENROAD) flow/spares_route.tcl > $(SPARE_FLOW)/logs/route_$$round.log 2>&1 \
+	    || { tail -30 $(SPARE_FLOW)/logs/route_$$round.log; exit 1; }; \
+	  test -f $(SPARE_FLOW)/final.odb && break; \
+	  test -f $(SPARE_FLOW)/spares_moved_$$round.odb || { echo "round $$round wrote no database"; exit 1; }; \
+	done; \
+	test -f $(SPARE_FLOW)/final.odb
 
 # seal, fill and stream, views and own checks as for 1.0
 $(SPARE_FLOW)/final.gds: $(SPARE_FLOW)/final.odb flow/gds.py flow/fill.py
@@ -34,10 +42,15 @@ $(SPARE_FLOW)/final.gds: $(SPARE_FLOW)/final.odb flow/gds.py flow/fill.py
 	$(SPARE_SUBMAKE) $@
 
 spares-views: $(SPARE_FLOW)/views/stamp
+views: spares-views
 
-$(SPARE_FLOW)/views/stamp: $(SPARE_FLOW)/final.gds
+# The spares add no pin: the 1.2 pinout equals the committed one, but for
+# the line that names its database.
+$(SPARE_FLOW)/views/stamp: $(SPARE_FLOW)/final.gds doc/pinout.csv
 	rm -rf $(SPARE_FLOW)/views
 	$(SPARE_SUBMAKE) -o $(SPARE_FLOW)/final.gds views
+	grep -v '^#' doc/pinout.csv > $(SPARE_FLOW)/views/pinout_committed.csv
+	grep -v '^#' $(SPARE_FLOW)/views/kanpur_sf_pinout.csv | diff $(SPARE_FLOW)/views/pinout_committed.csv -
 	touch $@
 
 # the committed spare list must equal the one written from the database

@@ -572,49 +572,65 @@ set new_insts $spare_insts
 set touched $changed_leaves
 source [file dirname [info script]]/eco1_access.tcl
 
-# A spare that found no clear place within the 1.1 reach searches 60 um and
-# 16 rows.
-set reach_x [expr {60 * $dbu}]
-set reach_rows 16
+# The 1.1 step judges signal pins only. A spare whose clock pin lies near a
+# kept wire, or that found no clear place within the 1.1 reach, searches 60
+# um and 16 rows, judged with its clock pin, and then 120, 250 and 500 um
+# with twice the rows each time: a flip-flop among registers packed to 99%
+# finds no gap with all five pins clear nearby.
+source [file dirname [info script]]/spares_access.tcl
+set searching $stuck
+foreach inst $spare_insts {
+  if {[lsearch -exact $searching [$inst getName]] < 0
+      && [llength [access_misses [spare_access_points $inst]]] > 0} {
+    lappend searching [$inst getName]
+  }
+}
+puts "spares access: [llength $searching] spares search further, [expr {[llength $searching] - [llength $stuck]}] of them for their clock pin"
 set left {}
-foreach name $stuck {
+foreach name $searching {
   set inst [$block findInst $name]
-  set misses [access_misses [access_points $inst]]
+  set misses [access_misses [spare_access_points $inst]]
   set box [$inst getBBox]
   lassign [$inst getLocation] x y
   set width [$box getDX]
   set row_index [lsearch -exact -index 0 $rows [$box yMin]]
-  set candidates {}
-  for {set r [expr {$row_index - $reach_rows}]} {$r <= $row_index + $reach_rows} {incr r} {
-    if {$r < 0 || $r >= [llength $rows]} {
-      continue
-    }
-    lassign [lindex $rows $r] row_y row_x0 row_x1 row_orient
-    if {$row_orient ne [$inst getOrient]} {
-      continue
-    }
-    set dy [expr {$row_y - [$box yMin]}]
-    set first [expr {$row_x0 + (max($x - $reach_x, $row_x0) - $row_x0 + $site_width - 1) / $site_width * $site_width}]
-    for {set cx $first} {$cx + $width <= min($x + $reach_x + $width, $row_x1)} {incr cx $site_width} {
-      lappend candidates [list [expr {abs($cx - $x) + abs($dy)}] [expr {$cx - $x}] $dy]
-    }
-  }
   set done 0
-  foreach candidate [lsort -integer -index 0 $candidates] {
-    lassign $candidate distance dx dy
-    set x0 [expr {[$box xMin] + $dx}]
-    set y0 [expr {[$box yMin] + $dy}]
-    if {![is_free $name $x0 $y0 [expr {$x0 + $width}] [expr {$y0 + [$box getDY]}]]
-        || [llength [access_misses [access_points $inst $dx $dy]]] > 0} {
-      continue
+  foreach {reach_um reach_rows} {60 16 120 30 250 60 500 120} {
+    set reach_x [expr {$reach_um * $dbu}]
+    set candidates {}
+    for {set r [expr {$row_index - $reach_rows}]} {$r <= $row_index + $reach_rows} {incr r} {
+      if {$r < 0 || $r >= [llength $rows]} {
+        continue
+      }
+      lassign [lindex $rows $r] row_y row_x0 row_x1 row_orient
+      if {$row_orient ne [$inst getOrient]} {
+        continue
+      }
+      set dy [expr {$row_y - [$box yMin]}]
+      set first [expr {$row_x0 + (max($x - $reach_x, $row_x0) - $row_x0 + $site_width - 1) / $site_width * $site_width}]
+      for {set cx $first} {$cx + $width <= min($x + $reach_x + $width, $row_x1)} {incr cx $site_width} {
+        lappend candidates [list [expr {abs($cx - $x) + abs($dy)}] [expr {$cx - $x}] $dy]
+      }
     }
-    vacate $name
-    $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
-    set box [$inst getBBox]
-    occupy $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-    puts [format "spares access: %s moved by (%.2f, %.2f) um" $name [expr {double($dx) / $dbu}] [expr {double($dy) / $dbu}]]
-    set done 1
-    break
+    foreach candidate [lsort -integer -index 0 $candidates] {
+      lassign $candidate distance dx dy
+      set x0 [expr {[$box xMin] + $dx}]
+      set y0 [expr {[$box yMin] + $dy}]
+      if {![is_free $name $x0 $y0 [expr {$x0 + $width}] [expr {$y0 + [$box getDY]}]]
+          || [llength [access_misses [spare_access_points $inst $dx $dy]]] > 0} {
+        continue
+      }
+      vacate $name
+      $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+      set box [$inst getBBox]
+      occupy $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      puts [format "spares access: %s moved by (%.2f, %.2f) um" $name [expr {double($dx) / $dbu}] [expr {double($dy) / $dbu}]]
+      set done 1
+      break
+    }
+    if {$done} {
+      break
+    }
   }
   if {!$done} {
     lappend left $name

@@ -1,6 +1,18 @@
 source [file dirname [info script]]/setup.tcl
 
-read_db $flow_dir/spares_placed.odb
+# rounds
+# The detailed router keeps its own copy of the design between calls in one
+# session and does not see wires destroyed or cells moved after its first
+# call. A round that moves spares therefore writes its database and ends,
+# and the next round routes the spare nets again in a session of its own.
+set round [expr {[info exists ::env(SPARES_ROUND)] ? $::env(SPARES_ROUND) : 1}]
+set last_round 6
+if {$round == 1} {
+  read_db $flow_dir/spares_placed.odb
+} else {
+  read_db $flow_dir/spares_moved_[expr {$round - 1}].odb
+}
+puts "spares routing: round $round"
 set ::clock_tree_built 1
 read_constraints
 source [file dirname [info script]]/rc.tcl
@@ -32,16 +44,20 @@ dict for {name net} $nets {
 }
 
 # guides
-# A full global route with every net in place, since a database read from
-# disk holds no global routing state.
-set_global_routing_layer_adjustment Metal2 0.65
-global_route -congestion_report_file $flow_dir/spares_congestion.rpt -congestion_iterations 100 -allow_congestion -verbose
+# The global router takes the wires in the database as used tracks and
+# routes only the nets without wires. They are real, so no layer is derated.
+# Its overflow iterations push a net out of a full macro channel, and at 100
+# iterations a clock leaf between the macros went round the macro column,
+# 1.2 mm of guide for 0.1 mm of pins; at 10 the guides stay beside the pins
+# and the detailed router mends the small overflow in place.
+global_route -congestion_report_file $flow_dir/spares_congestion.rpt -congestion_iterations 10 -allow_congestion -verbose
 
 # held nets
 # As in the 1.1 routing stage, every other net is held by a copy of its wire
 # with FIXED paths, so the router neither rips it up nor writes it back, and
 # the original wires go back after the antenna repair.
 source [file dirname [info script]]/eco1_hold.tcl
+source [file dirname [info script]]/spares_access.tcl
 set held 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && ![dict exists $nets [$net getName]]} {
@@ -50,14 +66,21 @@ foreach net [$block getNets] {
   }
 }
 puts "spares routing: $held nets held"
-detailed_route -output_drc $flow_dir/spares_drc.rpt -droute_end_iter 8 -save_guide_updates -verbose 1
+# Five passes reach the plateau; the stubborn-tile passes after them take
+# over ten minutes each among the held wires and mend nothing there.
+set passes 5
+detailed_route -output_drc $flow_dir/spares_drc.rpt -droute_end_iter $passes -save_guide_updates -verbose 1
+file copy -force $flow_dir/spares_drc.rpt $flow_dir/spares_drc_$round.rpt
 
 # spares that the router cannot reach
 # Pin access clears a spare's access points of kept wires, but in dense
 # logic a kept wire can still block the way out of a pin, and the router,
 # which may not move it, leaves a short there. Each spare under a marker is
-# moved to a free place nearby that has the fewest kept Metal2 shapes over
-# it and no access point near one, and its nets are routed again.
+# moved to the free place within 40 um and ten rows (then 120, 250 and 500
+# um if there is none, as inside the register blocks packed to 99%) that has the
+# fewest kept Metal2 shapes over it and no access point near one, and its
+# spare nets are routed again in the next round, up to six rounds. A group
+# keeps its other cells, so the distance rule still holds.
 proc marker_points {file} {
   set points {}
   set handle [open $file]
@@ -69,6 +92,26 @@ proc marker_points {file} {
   }
   close $handle
   return $points
+}
+
+# markers as {x y {net names}}
+proc marker_sources {file} {
+  set markers {}
+  set handle [open $file]
+  set names {}
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      set names {}
+      foreach item [regexp -all -inline {net:\S+} $sources] {
+        lappend names [string map {\\ {}} [string range $item 4 end]]
+      }
+    } elseif {[regexp {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $line -> x0 y0 x1 y1]} {
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      lappend markers [list [expr {round(($x0 + $x1) / 2 * $dbu)}] [expr {round(($y0 + $y1) / 2 * $dbu)}] $names]
+    }
+  }
+  close $handle
+  return $markers
 }
 
 proc metal2_shapes {x0 y0 x1 y1} {
@@ -105,26 +148,55 @@ foreach row [$block getRows] {
 }
 set rows [lsort -integer -index 0 $rows]
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-for {set round 1} {$round <= 3} {incr round} {
-  set points [marker_points $flow_dir/spares_drc.rpt]
-  if {[llength $points] == 0} {
-    break
-  }
-  set margin [expr {$dbu / 2}]
+set points [marker_points $flow_dir/spares_drc.rpt]
+if {[llength $points] > 0 && $round < $last_round} {
+  # a marker within a micron across or a row above or below, where a wire
+  # leaving the spare's pins meets a held one
+  set margin_x $dbu
+  set margin_y [[lindex [$block getRows] 0] getBBox]
+  set margin_y [$margin_y dy]
   set moving [dict create]
   foreach inst $spares {
     set box [$inst getBBox]
     foreach point $points {
       lassign $point x y
-      if {$x >= [$box xMin] - $margin && $x <= [$box xMax] + $margin && $y >= [$box yMin] - $margin && $y <= [$box yMax] + $margin} {
+      if {$x >= [$box xMin] - $margin_x && $x <= [$box xMax] + $margin_x && $y >= [$box yMin] - $margin_y && $y <= [$box yMax] + $margin_y} {
         dict set moving [$inst getName] $inst
       }
     }
   }
-  puts "spares routing: round $round, [llength $points] markers, [dict size $moving] spares under them"
-  if {[dict size $moving] == 0} {
-    break
+  # a marker away from every spare, on a wire of a spare net: the spare of
+  # that net nearest to it, within 15 um
+  set reach [expr {15 * $dbu}]
+  foreach marker [marker_sources $flow_dir/spares_drc.rpt] {
+    lassign $marker x y names
+    set near {}
+    foreach inst $spares {
+      set box [$inst getBBox]
+      if {$x >= [$box xMin] - $margin_x && $x <= [$box xMax] + $margin_x && $y >= [$box yMin] - $margin_y && $y <= [$box yMax] + $margin_y} {
+        set near {}
+        break
+      }
+      set on_net 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getName] in $names} {
+          set on_net 1
+        }
+      }
+      if {!$on_net} {
+        continue
+      }
+      set distance [expr {max([$box xMin] - $x, $x - [$box xMax], 0) + max([$box yMin] - $y, $y - [$box yMax], 0)}]
+      if {$distance <= $reach && ($near eq {} || $distance < [lindex $near 0])} {
+        set near [list $distance $inst]
+      }
+    }
+    if {$near ne {}} {
+      dict set moving [[lindex $near 1] getName] [lindex $near 1]
+    }
   }
+  puts "spares routing: round $round, [llength $points] markers, [dict size $moving] spares under them or nearest to them"
   remove_fillers
   set occupied [dict create]
   set bucket [expr {10 * $dbu}]
@@ -144,7 +216,7 @@ for {set round 1} {$round <= 3} {incr round} {
       }
     }
   }
-  set rerouted [dict create]
+  set moved 0
   dict for {name inst} $moving {
     set box [$inst getBBox]
     lassign [$inst getLocation] x y
@@ -152,60 +224,65 @@ for {set round 1} {$round <= 3} {incr round} {
     set height [$box getDY]
     set here [lsearch -exact -index 0 $rows [$box yMin]]
     set best {}
-    for {set r [expr {$here - 10}]} {$r <= $here + 10} {incr r} {
-      if {$r < 0 || $r >= [llength $rows]} {
-        continue
+    foreach {reach_um reach_rows} {40 10 120 30 250 60 500 120} {
+      if {$best ne {}} {
+        break
       }
-      lassign [lindex $rows $r] row_y row_x0 row_x1 orient site_width
-      if {$orient ne [$inst getOrient]} {
-        continue
-      }
-      set dy [expr {$row_y - [$box yMin]}]
-      set reach [expr {40 * $dbu}]
-      set first [expr {$row_x0 + (max($x - $reach, $row_x0) - $row_x0 + $site_width - 1) / $site_width * $site_width}]
-      for {set cx $first} {$cx + $width <= min($x + $reach + $width, $row_x1)} {incr cx $site_width} {
-        set dx [expr {$cx - $x}]
-        if {abs($dx) < 4 * $dbu && $dy == 0} {
+      for {set r [expr {$here - $reach_rows}]} {$r <= $here + $reach_rows} {incr r} {
+        if {$r < 0 || $r >= [llength $rows]} {
           continue
         }
-        set x0 [expr {[$box xMin] + $dx}]
-        set y0 [expr {[$box yMin] + $dy}]
-        set x1 [expr {$x0 + $width}]
-        set y1 [expr {$y0 + $height}]
-        set free 1
-        for {set i [expr {$x0 / $bucket}]} {$free && $i <= ($x1 - 1) / $bucket} {incr i} {
-          for {set j [expr {$y0 / $bucket}]} {$free && $j <= ($y1 - 1) / $bucket} {incr j} {
-            if {![dict exists $occupied $i,$j]} {
-              continue
-            }
-            foreach other [dict get $occupied $i,$j] {
-              if {$other eq $inst} {
+        lassign [lindex $rows $r] row_y row_x0 row_x1 orient site_width
+        if {$orient ne [$inst getOrient]} {
+          continue
+        }
+        set dy [expr {$row_y - [$box yMin]}]
+        set reach [expr {$reach_um * $dbu}]
+        set first [expr {$row_x0 + (max($x - $reach, $row_x0) - $row_x0 + $site_width - 1) / $site_width * $site_width}]
+        for {set cx $first} {$cx + $width <= min($x + $reach + $width, $row_x1)} {incr cx $site_width} {
+          set dx [expr {$cx - $x}]
+          if {abs($dx) < 4 * $dbu && $dy == 0} {
+            continue
+          }
+          set x0 [expr {[$box xMin] + $dx}]
+          set y0 [expr {[$box yMin] + $dy}]
+          set x1 [expr {$x0 + $width}]
+          set y1 [expr {$y0 + $height}]
+          set free 1
+          for {set i [expr {$x0 / $bucket}]} {$free && $i <= ($x1 - 1) / $bucket} {incr i} {
+            for {set j [expr {$y0 / $bucket}]} {$free && $j <= ($y1 - 1) / $bucket} {incr j} {
+              if {![dict exists $occupied $i,$j]} {
                 continue
               }
-              if {$other eq "blockage"} {
-                set free 0
-                break
-              }
-              set other_box [$other getBBox]
-              if {[$other_box xMin] < $x1 && [$other_box xMax] > $x0 && [$other_box yMin] < $y1 && [$other_box yMax] > $y0} {
-                set free 0
-                break
+              foreach other [dict get $occupied $i,$j] {
+                if {$other eq $inst} {
+                  continue
+                }
+                if {$other eq "blockage"} {
+                  set free 0
+                  break
+                }
+                set other_box [$other getBBox]
+                if {[$other_box xMin] < $x1 && [$other_box xMax] > $x0 && [$other_box yMin] < $y1 && [$other_box yMax] > $y0} {
+                  set free 0
+                  break
+                }
               }
             }
           }
+          if {!$free} {
+            continue
+          }
+          set cost [list [metal2_shapes $x0 $y0 $x1 $y1] [expr {abs($dx) + abs($dy)}]]
+          if {$best ne {} && [lindex $best 0] <= [lindex $cost 0]
+              && ([lindex $best 0] < [lindex $cost 0] || [lindex $best 1] <= [lindex $cost 1])} {
+            continue
+          }
+          if {[llength [access_misses [spare_access_points $inst $dx $dy]]] > 0} {
+            continue
+          }
+          set best [list {*}$cost $dx $dy]
         }
-        if {!$free} {
-          continue
-        }
-        set cost [list [metal2_shapes $x0 $y0 $x1 $y1] [expr {abs($dx) + abs($dy)}]]
-        if {$best ne {} && [lindex $best 0] <= [lindex $cost 0]
-            && ([lindex $best 0] < [lindex $cost 0] || [lindex $best 1] <= [lindex $cost 1])} {
-          continue
-        }
-        if {[llength [access_misses [access_points $inst $dx $dy]]] > 0} {
-          continue
-        }
-        set best [list {*}$cost $dx $dy]
       }
     }
     if {$best eq {}} {
@@ -226,46 +303,69 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     puts [format "spares routing: %s moved by (%.2f, %.2f) um to %d kept Metal2 shapes" $name \
       [expr {double($dx) / $dbu}] [expr {double($dy) / $dbu}] $shapes]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [dict exists $nets [$net getName]]} {
-        dict set rerouted [$net getName] $net
-      }
-    }
+    incr moved
   }
   filler_placement $fillers
   global_connect
-  dict for {name net} $rerouted {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
+  if {$moved > 0} {
+    # the next round starts from the 1.1 wires and routes every spare net
+    release_held_nets
+    write_db $flow_dir/spares_moved_$round.odb
+    puts "spares routing: round $round moved $moved spares, next round"
+    exit
   }
-  puts "spares routing: round $round, [dict size $rerouted] nets routed again"
-  global_route -congestion_iterations 100 -allow_congestion
-  detailed_route -output_drc $flow_dir/spares_drc.rpt -droute_end_iter 8 -save_guide_updates -verbose 1
 }
 
 # antennas, while the other nets are still held
 # The fillers went back before routing, so they leave the diodes no free
 # site: they are taken out around each repair and placed again.
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set round 0
-while {[check_antennas] > 0 && $round < 3} {
+set antenna_round 0
+while {[check_antennas] > 0 && $antenna_round < 3} {
   remove_fillers
   repair_antennas sg13g2_antennanp
   filler_placement $fillers
   global_connect
-  detailed_route -output_drc $flow_dir/spares_drc.rpt -droute_end_iter 8 -save_guide_updates -verbose 1
-  incr round
+  detailed_route -output_drc $flow_dir/spares_drc.rpt -droute_end_iter $passes -save_guide_updates -verbose 1
+  incr antenna_round
 }
+set markers [llength [marker_points $flow_dir/spares_drc.rpt]]
 release_held_nets
 puts "spares routing: $held nets released"
+
+# detours: wire length of each routed net against the half perimeter of its
+# pins' cells
+set detours {}
+dict for {name net} $nets {
+  set x0 Inf; set y0 Inf; set x1 -Inf; set y1 -Inf
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  set length 0
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    foreach shape [step_shapes [wire_steps $wire]] {
+      lassign $shape layer a0 b0 a1 b1
+      set length [expr {$length + max($a1 - $a0, $b1 - $b0)}]
+    }
+  }
+  lappend detours [list [expr {double($length) / $dbu}] [expr {double($x1 - $x0 + $y1 - $y0) / $dbu}] $name]
+}
+foreach item [lrange [lsort -real -decreasing -index 0 $detours] 0 4] {
+  puts [format "spares routing: %s, %.0f um of wire for %.0f um of pins" [lindex $item 2] [lindex $item 0] [lindex $item 1]]
+}
 check_antennas
 global_connect
 check_placement -verbose
 check_supply_pins
 write_db $flow_dir/spares_routed.odb
+if {$markers > 0} {
+  error "$markers routing markers are left, listed in $flow_dir/spares_drc.rpt"
+}
 
 # every net with two pins or more has wires
 set unrouted {}
