@@ -366,7 +366,9 @@ write_db $flow_dir/spares_inserted.odb
 
 # ties
 # Each tie-low cell takes the seven nearest inputs that no other has taken,
-# so that every input hangs on a short branch of its own.
+# so that every input hangs on a short branch of its own. A tie net is named
+# after its cell with _net added: a net named as an instance makes the
+# extracted node names (net:node) read as that instance's pins.
 proc inst_centre {inst} {
   centre [$inst getBBox]
 }
@@ -389,7 +391,7 @@ foreach item $groups {
     }
   }
   set tie [dict get $members tiehi1]
-  set net [odb::dbNet_create $block ${group}_tiehi1]
+  set net [odb::dbNet_create $block ${group}_tiehi1_net]
   [$tie findITerm L_HI] connect $net
   foreach iterm $high_pins {
     $iterm connect $net
@@ -397,7 +399,7 @@ foreach item $groups {
   lappend tie_nets $net
   foreach kind {tielo1 tielo2 tielo3 tielo4} {
     set tie [dict get $members $kind]
-    set net [odb::dbNet_create $block ${group}_$kind]
+    set net [odb::dbNet_create $block ${group}_${kind}_net]
     [$tie findITerm L_LO] connect $net
     lappend tie_nets $net
     lassign [inst_centre $tie] tx ty
