@@ -27,3 +27,17 @@ kanpur_sf_eco1,setup_slack_ns,0.055477
 kanpur_sf_eco1,synth_cells,31762
 kanpur_sf_eco1,timed_endpoints,40930
 kanpur_sf_eco1,wire_length_um,3.0924e+06
+kanpur_sf_spares,bench_snoops_per_bus_clock,1
+kanpur_sf_spares,cell_area_um2,767943
+kanpur_sf_spares,core_area_um2,2.33173e+06
+kanpur_sf_spares,die_area_um2,5.3546e+06
+kanpur_sf_spares,excepted_endpoints,6792
+kanpur_sf_spares,exceptions,69
+kanpur_sf_spares,hold_slack_ns,0.071861
+kanpur_sf_spares,max_delays_ns,7.5
+kanpur_sf_spares,period_ns,7.5
+kanpur_sf_spares,power_mw,78.14
+kanpur_sf_spares,setup_slack_ns,0.066085
+kanpur_sf_spares,synth_cells,31762
+kanpur_sf_spares,timed_endpoints,40930
+kanpur_sf_spares,wire_length_um,3.12691e+06
