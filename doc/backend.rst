@@ -585,10 +585,12 @@ leaves that gained a flip-flop, with every other net held as in 1.1:
 
 Run 015 placed 87 groups (73 on the grid, 12 extra, 2 in dense logic), 1,566
 cells, 435 tie nets and 101 changed clock leaves; the worst logic cell lies
-102.6 um from a spare. Its detailed route left 81 markers after eight
-iterations, 76 of them at spare cells, mostly flip-flops whose clock or tie
-wire cannot leave the pin without crossing a held wire. Release 1.2 is
-therefore not routed clean yet (README, Open).
+102.6 um from a spare. Its detailed route, in one session, left 81 markers,
+most of them at spare flip-flop clock pins that the 1.1 access step had not
+judged. Run 016 judged them (110 spares searched further, 50 of them for
+their clock pin, none left covered; eight flip-flops moved 64 to 160 um),
+and routed in four rounds with 19, 6, 6 and 0 markers, 5 to 6 minutes a
+round at 8 threads.
 
 Taking a spare into use
 ~~~~~~~~~~~~~~~~~~~~~~~

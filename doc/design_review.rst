@@ -277,9 +277,8 @@ Release 1.2
 -----------
 
 The first plan of release 1.2 (spare cells on the 1.1 base) was rewritten
-after the faults below were shown against the requirements. The routing of
-1.2 is still open (README, Open), so the sign-off items named here have not
-run yet.
+after the faults below were shown against the requirements. The runs named
+here are recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -299,8 +298,9 @@ run yet.
        below the fanout limit; the flops stay off the scan chains, and the
        frozen clock-tree item excepts them by name.
      - Spare rules of the floorplan check (``spare_inputs``); the 1.2
-       sign-off (constrained, frozen) and the scan shift simulation on the
-       1.2 netlist, not yet run.
+       sign-off of run 016 (``constrained`` and ``clocks`` pass with 5,831
+       clock pins, ``frozen`` clock_tree 0 changes) and the scan shift
+       simulation on the 1.2 netlist (``make spares-checks``).
    * - S2
      - Every site that a spare takes held a 1.1 filler, so the frozen
        placement item or the cells-added goal fails on fillers; an antenna
@@ -308,13 +308,16 @@ run yet.
      - serious
      - Fillers and diodes are not counted by the frozen check, as in 1.1;
        the goal counts the 1,566 spare cells exactly.
-     - ``signoff/kanpur_sf_spares.toml`` goals, not yet run.
+     - ``signoff/kanpur_sf_spares.toml`` goals in run 016: 1,566 cells
+       added, 0 removed, moved or resized, ``frozen`` placement 0 changes.
    * - S3
      - 70 to 80 groups of 272 um2 are about 3% of the logic's area, not 2%.
      - minor
      - Stated with the real mix of 18 cells (294 um2) and 87 groups, and
        utilization given with and without spares.
-     - Run 015 placement (``spare_count``).
+     - ``spare_count`` in runs 015 and 016 (1,566 spares, 25,572 um2, 3.4%
+       of the 1.1 standard-cell area of 742,371 um2; utilization 61.5% with
+       spares, 60.4% without).
    * - S4
      - On a 150 um grid a cell at the centre of a square is 106 um from each
        point before the group's spread, and cells beside the keep-out are
@@ -323,19 +326,23 @@ run yet.
      - The rule is 125 um from a logic cell to a cell of a complete group,
        with extra groups beside the keep-out, the macros and in the
        channels.
-     - ``spare_cover`` (worst 102.6 um in run 015) and its missing-group
-       case.
+     - ``spare_cover`` (worst 102.6 um in runs 015 and 016) and its
+       missing-group case, which fails with 170 cells beyond 125 um.
    * - S5
      - A dont_touch instance refuses connection edits, so the tie step, and
        any change that uses a spare, stops at its first edit.
      - minor
      - dont_touch is set after the ties and clocks; a change clears it on
        the spare that it uses and sets it again.
-     - ``flow/spares_place.tcl``; doc/backend.rst, Taking a spare into use.
+     - ``flow/spares_place.tcl``, which sets dont_touch last, and
+       ``flow/spares_route.tcl``, which clears and sets it around a move;
+       doc/backend.rst, Taking a spare into use. No change has yet taken a
+       spare into use, so the clearing has run only in the routing stage.
    * - S6
      - The rules "every group complete, every input tied, no output
        connected" fail on the first metal-only change that uses a spare.
      - minor
      - Completeness and distance hold on the base; the tie and open-output
        rules apply to spares that the list marks unused.
-     - ``spare_inputs``, ``spare_outputs`` and the used-spare case.
+     - ``spare_inputs``, ``spare_outputs`` and the used-spare case, run on
+       the 1.2 final database in run 016.

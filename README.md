@@ -35,6 +35,24 @@ checks), and every own check passed on the ECO database with its bad case
 failing. The known limits of
 both releases are listed in `doc/integration.rst` (Limitations).
 
+Release 1.2 keeps the 1.1 logic and adds 87 groups of spare cells (1,566
+cells: NAND2, NOR2, inverters, MUX2, AOI21, OAI21, XOR2, a buffer, two scan
+flip-flops and five tie cells a group) to the 1.1 base, so that a later fix
+of a few gates needs new metal and via masks only (`doc/backend.rst`,
+Release 1.2 spare cells; the spare list is `doc/spares.csv`). It is made by
+`flow/spares.mk` with `flow/spares_place.tcl`, `flow/spares_access.tcl` and
+`flow/spares_route.tcl` on the 1.1 final database, and signed off with
+`signoff/kanpur_sf_spares.toml`. Release 1.2 is signed off and tagged
+`v1.2`: in run 016 the sign-off of the database built at 3cd1c1e (built
+identically in a clean clone) ended SIGNOFF PASS with 30 checks passed and
+none open, the frozen 1.1 base and the spare goals included (1,566 cells
+added, none removed, moved or resized, 536 nets routed again against the
+bound of 536), `signoff run --release` on the same database also passed (31
+checks), and every own check passed on the 1.2 database with its bad case
+failing.
+
+![release 1.2 layout](runs/layout_1_2.png)
+
 A clone does not always carry the tags, so the table below is the record of
 the releases.
 
@@ -42,6 +60,7 @@ the releases.
 |---|---|---|---|
 | 1.0 | 152dd7a, the flow of run 012 | `v1.0` at de94715 | run 012 at 152dd7a, and again in run 014 at 9387b53 |
 | 1.1 | ECO database built at 41c6453, signed off from a clean clone at 2f59d23 | `v1.1` at f017943 | run 014 at 2f59d23, recorded at 9387b53 |
+| 1.2 | spare database built at 3cd1c1e (identical in the clean clone) | `v1.2` at the commit that records run 016 | run 016, recorded at b0bf075 |
 
 Between 2f59d23 and `v1.1` the flow changed only in `flow/eco1_hold.tcl`,
 which now takes the shape decoding from the trunk step. A placement run with
@@ -50,58 +69,61 @@ stands for `v1.1`.
 
 ## Targets and results
 
-1.1 figures come from the ECO's sign-off in the clean clone of run 014
-(2f59d23, SIGNOFF PASS with 29 checks passed) unless the row names another
-run; 1.0 figures come from the clean-clone sign-off of run 012 (152dd7a).
+1.2 figures come from the sign-off of run 016 on the 1.2 database built at
+3cd1c1e (the clean clone built the same `final.def`), and the own checks
+named in runs/016; 1.1 figures come from the ECO's sign-off in the clean
+clone of run 014 (2f59d23, SIGNOFF PASS with 29 checks passed) unless the
+row names another run; 1.0 figures come from the clean-clone sign-off of
+run 012 (152dd7a).
 
-| Target | Specification | 1.1 (ECO) | 1.0 |
-|---|---|---|---|
-| snoops answered without retry per bus clock, peak workload | at least 1.0 | 1.0 | 1.0 |
-| testbench | all runs pass, under 40 s | 14 of 14 pass (9 runs, errorlog among them), 8.8 s of simulation | 13 of 13, 5.7 s |
-| errorlog run with the same-cycle probe | passes on 1.1, fails on 1.0 | passes on the 1.1 RTL and the ECO's final netlist | fails (`make eco-log-clear`) |
-| CI | about 20 minutes | 643 s in a clean clone with an empty HOME, 8 threads (2f59d23), the 1.1 bench and mutants among it | 365 s (4d6734d) |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 30 of 30, 18 of 20; survivors 92 and 94 proved to change no output (94 under a stated assumption) | 30 of 30, 18 of 20 |
-| coverage | 90% of lines and branches | 98.7% lines, 97.9% branches | 98.3%, 97.4% |
-| frozen 1.0 database | ports, pins, outline, clock tree and placement kept | kept; 245 cells added (bound 321), 109 removed (254), 0 moved (20), 0 resized (60) | |
-| nets routed again | at most 500 (the ECO's own bound) | 454, all with new, removed or changed pins (550 in run 013) | |
-| standard cells | about 32,000 | 29,364 logic cells | 29,257 |
-| core and die | square core at 53%, die at most 5,354,596 um2 | unchanged, 60.4% at sign-off | 60.3% |
-| setup, every mode, slow and fast corners | 0 or better | +0.055 ns (func and bist, slow), shift +1.057 ns; TNS 0 | +0.051 ns, shift +1.128 ns |
-| hold, every mode and corner | 0 or better | +0.072 ns (fast corner) | +0.072 ns |
-| slew, capacitance and fanout | no miss but the output pads into the board load | none | none |
-| macro input slew in the macro's own measure | at most 0.595 ns | 2,032 pins under 0.595 ns on extracted wires | 2,032 pins at or under 0.476 ns at global route |
-| mean clock arrival, slow corner | bus_clk at most 3.5 ns | bus_clk insertion 2.34 ns | 2.32 ns |
-| detailed routing, antennas | no violation | none | none |
-| static IR drop at the workload power | 1.6% (2% at 1.25 times) | VSS 0.63% (7.54 mV), VDD 0.43% (5.16 mV) | VSS 0.63%, VDD 0.43% |
-| supply electromigration at 1.25 times the workload power | under 60% of the LEF DC limit | 46.7% (Metal1) | 46.8% |
-| clock trunks, pad to first buffer level | twice minimum width, doubled vias | passes: 133 segments at 0.4 um or wider, 62 vias, none single-cut (the trunks of 1.0, held by the ECO) | passes: 133 segments, 62 vias |
-| power, workload | none | 76.9 mW | 77.1 mW |
-| DRC, LVS | clean, no waiver | DRC 0 markers, LVS clean | same |
-| equivalence and RTL comparison | all points agree | with the resynthesized netlist and the 1.1 RTL | with 1.0 |
-| gate-level bench, every netlist | passes | 18 runs, March C- on all ten macros and errorlog on the final netlist among them | 16 runs |
-| Murphi models | each under five minutes | unchanged | 168 s, 51 s and 62 s (c17fa21) |
+| Target | Specification | 1.2 (spares) | 1.1 (ECO) | 1.0 |
+|---|---| --- |---|---|
+| snoops answered without retry per bus clock, peak workload | at least 1.0 | 1.0 (1.1 RTL) | 1.0 | 1.0 |
+| testbench | all runs pass, under 40 s | 14 of 14 (1.1 RTL and bench) | 14 of 14 pass (9 runs, errorlog among them), 8.8 s of simulation | 13 of 13, 5.7 s |
+| errorlog run with the same-cycle probe | passes on 1.1, fails on 1.0 | 1.1 RTL unchanged | passes on the 1.1 RTL and the ECO's final netlist | fails (`make eco-log-clear`) |
+| CI | about 20 minutes | 1.2 adds no CI stage; the CI run of b0bf075 is recorded in runs/016 | 643 s in a clean clone with an empty HOME, 8 threads (2f59d23), the 1.1 bench and mutants among it | 365 s (4d6734d) |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 30 of 30, 18 of 20 (1.1 RTL) | 30 of 30, 18 of 20; survivors 92 and 94 proved to change no output (94 under a stated assumption) | 30 of 30, 18 of 20 |
+| coverage | 90% of lines and branches | as 1.1 | 98.7% lines, 97.9% branches | 98.3%, 97.4% |
+| frozen 1.0 database | ports, pins, outline, clock tree and placement kept | 1.1 base kept: ports, pins, pin order, outline, clock tree, placement and logic 0 changes; 1,566 cells added (goal exactly 1,566), 0 removed, moved or resized | kept; 245 cells added (bound 321), 109 removed (254), 0 moved (20), 0 resized (60) | |
+| nets routed again | at most 500 (the ECO's own bound) | 536 (bound 536: 435 tie nets and 101 clock leaves) | 454, all with new, removed or changed pins (550 in run 013) | |
+| standard cells | about 32,000 | 29,364 logic cells plus 1,566 spares | 29,364 logic cells | 29,257 |
+| core and die | square core at 53%, die at most 5,354,596 um2 | unchanged; 61.5% with the spares (25,572 um2), 60.4% without | unchanged, 60.4% at sign-off | 60.3% |
+| setup, every mode, slow and fast corners | 0 or better | +0.066 ns (func and bist, slow), shift +1.044 ns; typical +2.945, fast +4.415 | +0.055 ns (func and bist, slow), shift +1.057 ns; TNS 0 | +0.051 ns, shift +1.128 ns |
+| hold, every mode and corner | 0 or better | +0.072 ns (fast), +0.121 typical, +0.198 slow | +0.072 ns (fast corner) | +0.072 ns |
+| slew, capacitance and fanout | no miss but the output pads into the board load | none | none | none |
+| macro input slew in the macro's own measure | at most 0.595 ns | 2,032 pins under 0.595 ns on extracted wires | 2,032 pins under 0.595 ns on extracted wires | 2,032 pins at or under 0.476 ns at global route |
+| mean clock arrival, slow corner | bus_clk at most 3.5 ns | bus_clk insertion 2.37 ns | bus_clk insertion 2.34 ns | 2.32 ns |
+| detailed routing, antennas | no violation | none (four routing rounds, 0 markers) | none | none |
+| static IR drop at the workload power | 1.6% (2% at 1.25 times) | VSS 0.63% (7.6 mV), VDD 0.43% (5.22 mV) | VSS 0.63% (7.54 mV), VDD 0.43% (5.16 mV) | VSS 0.63%, VDD 0.43% |
+| supply electromigration at 1.25 times the workload power | under 60% of the LEF DC limit | 47.4% (Metal1) | 46.7% (Metal1) | 46.8% |
+| clock trunks, pad to first buffer level | twice minimum width, doubled vias | passes: 133 segments, 62 vias, none single-cut (the 1.1 trunks, held) | passes: 133 segments at 0.4 um or wider, 62 vias, none single-cut (the trunks of 1.0, held by the ECO) | passes: 133 segments, 62 vias |
+| power, workload | none | 78.1 mW | 76.9 mW | 77.1 mW |
+| DRC, LVS | clean, no waiver | DRC 0 markers, LVS clean | DRC 0 markers, LVS clean | same |
+| equivalence and RTL comparison | all points agree | with the 1.1 resynthesized netlist and RTL | with the resynthesized netlist and the 1.1 RTL | with 1.0 |
+| gate-level bench, every netlist | passes | 18 runs, March C- on all ten macros on the 1.2 final netlist | 18 runs, March C- on all ten macros and errorlog on the final netlist among them | 16 runs |
+| Murphi models | each under five minutes | unchanged | unchanged | 168 s, 51 s and 62 s (c17fa21) |
 
 ## Open
 
-Releases 1.0 and 1.1 are signed off with nothing in `signoff/pending`.
-Release 1.2 (spare cells on the 1.1 base) is not signed off and not tagged.
-Its placement stage (`make spares-place`, `flow/spares_place.tcl`) places 87
-spare groups of 18 cells (1,566 cells, 435 tie nets, 101 clock leaves that
-gain a spare flip-flop), and the spare rules of the floorplan check pass on
-that database (worst logic cell 102.6 um from a spare, run 015). Its routing
-stage (`flow/spares_route.tcl`) with every other net held left 81 markers
-after eight iterations, 76 of them at spare cells in dense logic (run 015),
-so no 1.2 GDS, view or sign-off run exists yet. Still open:
+Releases 1.0, 1.1 and 1.2 are signed off with nothing in
+`signoff/pending`. Open points of 1.2:
 
-- Release 1.2 routing: shorts between new tie and clock-leaf wires and held
-  wires at 28 spare flip-flops and a few other spares; the stage now moves
-  spares under markers to places with fewer kept Metal2 shapes and routes
-  their nets again, which has not yet completed a run.
+- Eight spare flip-flops sit 64 to 160 um from their group, since no nearer
+  gap among the registers packed to 99% had all five pins clear of held
+  wires; they keep the clock leaf and ties chosen before the move, so those
+  branches are long (the longest routed spare net is a clock leaf with 715
+  um of wire for 495 um of pins, run 016).
 - A group holds 18 cells, not 15: four tie-low cells, because 28 tied inputs
   on one tie cell would break Liberty's fanout limit of 8. 87 groups are
   more than the planned 70 to 80, because two blocks of registers packed to
   99% and the macro channels need groups of their own (doc/backend.rst,
   Release 1.2 spare cells).
+- No change has yet taken a spare into use, so the procedure in
+  doc/backend.rst (Taking a spare into use) has been checked only by the
+  used-spare bad case of the spare check.
+- The frozen check of 1.2 lists only `spare_*` under `except`: fillers and
+  antenna diodes are not counted as changes by the check, as in 1.1, and a
+  pattern that matches no change fails its `listed` item.
 
 - The meeting of a 1.1 clear with a BIST failure in one core cycle, and log
   source 6, cannot be made from the pins with the kit's SRAM models; late
@@ -157,10 +179,13 @@ the sizing repair on extracted wires), `finish`, `gds`, `views`, `views-case`,
 `mutant-proofs`,
 `model`, the ECO's `eco-src`, `eco-synth`, `eco-cone`, `eco-place`,
 `eco-route`, `eco-gds`, `eco-views`, `eco-checks`, `eco-log-clear` and
-`eco-frozen-list`, and `make signoff`, which builds 1.0 and the 1.1 ECO to
-GDS with their views and runs both sign-offs and the project's own checks on
-both databases (`make signoff SIGNOFF_FLAGS=--record` also records the
-figures in `runs/signoff.csv`).
+`eco-frozen-list`, the spares' `spares-place`, `spares-route`,
+`spares-gds`, `spares-views`, `spares-checks`, `spare-list`, `spare-check`
+and `spare-check-case`, and `make signoff`, which builds 1.0, the 1.1 ECO and
+the 1.2 spares to GDS with their views (`make views` builds all three) and
+runs the three sign-offs and the project's own checks on the three
+databases (`make signoff SIGNOFF_FLAGS=--record` also records the figures
+in `runs/signoff.csv`).
 
 The project's own checks stand in where `signoff` does not measure, each
 with a bad input that must fail: the floorplan check
@@ -174,7 +199,9 @@ electromigration check on the sign-off IR run's branch currents
 (`tests/clock_trunk/`), the read-back of every hand-off view
 (`flow/views.mk`), the proofs of mutants 92 and 94
 (`tests/mutant_proofs/`), and for 1.1 the errorlog run with its same-cycle
-probe on both releases' RTL and final netlists (`tests/log_clear/`). `make signoff` runs the whole flow, the command and
+probe on both releases' RTL and final netlists (`tests/log_clear/`), and for
+1.2 the spare rules of the floorplan check with three bad cases and the
+comparison of `doc/spares.csv` with the database (`tests/spares/`). `make signoff` runs the whole flow, the command and
 these checks.
 
 `build/` may be a link to a folder elsewhere; stages rerun when the content
