@@ -94,9 +94,13 @@ segments and 62 vias; the views read back and the pinout equals
 ``doc/pinout.csv``; ``doc/spares.csv`` equals the list written from the
 database; the eight spare rules pass. Every bad case failed for its own
 reason. The sign-off in that run failed only on the missing record row; run
-again after b0bf075 (``signoff run`` at 6 jobs), it had passed every check
-up to ``mutants`` when this record was committed; its verdict is added
-below when it ends.
+again after b0bf075 (``signoff run`` at 6 jobs), it ended::
+
+  SIGNOFF PASS kanpur_sf_spares: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+with the same figures as the build folder's run (setup 0.066085 ns, hold
+0.071861 ns, 78.14 mW). ``lock`` is not applicable in the clone, which has
+no locked limits beside it to compare.
 
 Before and after::
 
@@ -154,5 +158,6 @@ not as one command.
 CI
 --
 
-``.ci/run`` of b0bf075 in a fresh clone with an empty HOME, 8 threads:
-was running when this record was committed; its result is added below.
+``.ci/run`` of b0bf075 in a fresh clone with an empty HOME, 8 threads on
+CPUs 7 to 14 (the clean clone's sign-off ran beside it): passed in 717 s.
+It builds no 1.2 stage.

@@ -60,7 +60,7 @@ the releases.
 |---|---|---|---|
 | 1.0 | 152dd7a, the flow of run 012 | `v1.0` at de94715 | run 012 at 152dd7a, and again in run 014 at 9387b53 |
 | 1.1 | ECO database built at 41c6453, signed off from a clean clone at 2f59d23 | `v1.1` at f017943 | run 014 at 2f59d23, recorded at 9387b53 |
-| 1.2 | spare database built at 3cd1c1e (identical in the clean clone) | `v1.2` at the commit that records run 016 | run 016, recorded at b0bf075 |
+| 1.2 | spare database built at 3cd1c1e (identical in the clean clone) | `v1.2` at a914735 | run 016, recorded at b0bf075 |
 
 Between 2f59d23 and `v1.1` the flow changed only in `flow/eco1_hold.tcl`,
 which now takes the shape decoding from the trunk step. A placement run with
@@ -81,7 +81,7 @@ run 012 (152dd7a).
 | snoops answered without retry per bus clock, peak workload | at least 1.0 | 1.0 (1.1 RTL) | 1.0 | 1.0 |
 | testbench | all runs pass, under 40 s | 14 of 14 (1.1 RTL and bench) | 14 of 14 pass (9 runs, errorlog among them), 8.8 s of simulation | 13 of 13, 5.7 s |
 | errorlog run with the same-cycle probe | passes on 1.1, fails on 1.0 | 1.1 RTL unchanged | passes on the 1.1 RTL and the ECO's final netlist | fails (`make eco-log-clear`) |
-| CI | about 20 minutes | 1.2 adds no CI stage; the CI run of b0bf075 is recorded in runs/016 | 643 s in a clean clone with an empty HOME, 8 threads (2f59d23), the 1.1 bench and mutants among it | 365 s (4d6734d) |
+| CI | about 20 minutes | 717 s in a clean clone with an empty HOME, 8 threads (b0bf075); 1.2 adds no CI stage | 643 s in a clean clone with an empty HOME, 8 threads (2f59d23), the 1.1 bench and mutants among it | 365 s (4d6734d) |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | 30 of 30, 18 of 20 (1.1 RTL) | 30 of 30, 18 of 20; survivors 92 and 94 proved to change no output (94 under a stated assumption) | 30 of 30, 18 of 20 |
 | coverage | 90% of lines and branches | as 1.1 | 98.7% lines, 97.9% branches | 98.3%, 97.4% |
 | frozen 1.0 database | ports, pins, outline, clock tree and placement kept | 1.1 base kept: ports, pins, pin order, outline, clock tree, placement and logic 0 changes; 1,566 cells added (goal exactly 1,566), 0 removed, moved or resized | kept; 245 cells added (bound 321), 109 removed (254), 0 moved (20), 0 resized (60) | |
