@@ -167,14 +167,15 @@ proc index_shape {name layer x0 y0 x1 y1} {
 }
 
 # The access points of an instance's signal pins as {pin x y}, with the
-# instance moved by (dx, dy) from where it is.
-proc access_points {inst {dx 0} {dy 0}} {
+# instance moved by (dx, dy) from where it is. The spare stages pass
+# {SIGNAL CLOCK} as types, since a spare flip-flop's clock pin joins a leaf.
+proc access_points {inst {dx 0} {dy 0} {types SIGNAL}} {
   set transform [$inst getTransform]
   set orient [$transform getOrient]
   lassign [$transform getOffset] x0 y0
   set points {}
   foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ni $types} {
       continue
     }
     foreach ap [$iterm getPrefAccessPoints] {

@@ -15,7 +15,7 @@ spares-route: $(SPARE_FLOW)/final.odb
 spares-gds: $(SPARE_FLOW)/final.gds
 
 # spares on the 1.1 final database, then their ties and clock leaves routed
-STAMP_INPUTS_spares_place = flow/spares_place.tcl flow/spares_access.tcl flow/eco1_access.tcl flow/eco1_hold.tcl flow/trunk.tcl $(FLOW_COMMON)
+STAMP_INPUTS_spares_place = flow/spares_place.tcl flow/eco1_access.tcl flow/eco1_hold.tcl flow/trunk.tcl $(FLOW_COMMON)
 $(SPARE_FLOW)/spares_placed.odb: $(FLOW_STAMPS)/spares_place.sha1 $(ECO_FLOW)/final.odb
 	mkdir -p $(SPARE_FLOW)/logs
 	env FLOW_DIR=$(SPARE_FLOW) SPARES_START=$(ECO_FLOW)/final.odb \
@@ -23,7 +23,7 @@ $(SPARE_FLOW)/spares_placed.odb: $(FLOW_STAMPS)/spares_place.sha1 $(ECO_FLOW)/fi
 	  $(FLOW_OPENROAD) flow/spares_place.tcl > $(SPARE_FLOW)/logs/place.log 2>&1 \
 	  || (tail -30 $(SPARE_FLOW)/logs/place.log; exit 1)
 
-STAMP_INPUTS_spares_route = flow/spares_route.tcl flow/spares_access.tcl flow/eco1_hold.tcl flow/trunk.tcl flow/extract.tcl $(FLOW_COMMON)
+STAMP_INPUTS_spares_route = flow/spares_route.tcl flow/eco1_hold.tcl flow/trunk.tcl flow/extract.tcl $(FLOW_COMMON)
 # A round that moves spares writes spares_moved_<round>.odb and ends; the
 # next round starts from it in a session of its own, up to round 6.
 $(SPARE_FLOW)/final.odb: $(FLOW_STAMPS)/spares_route.sha1 $(SPARE_FLOW)/spares_placed.odb

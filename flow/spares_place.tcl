@@ -579,11 +579,10 @@ source [file dirname [info script]]/eco1_access.tcl
 # um and 16 rows, judged with its clock pin, and then 120, 250 and 500 um
 # with twice the rows each time: a flip-flop among registers packed to 99%
 # finds no gap with all five pins clear nearby.
-source [file dirname [info script]]/spares_access.tcl
 set searching $stuck
 foreach inst $spare_insts {
   if {[lsearch -exact $searching [$inst getName]] < 0
-      && [llength [access_misses [spare_access_points $inst]]] > 0} {
+      && [llength [access_misses [access_points $inst 0 0 {SIGNAL CLOCK}]]] > 0} {
     lappend searching [$inst getName]
   }
 }
@@ -591,7 +590,7 @@ puts "spares access: [llength $searching] spares search further, [expr {[llength
 set left {}
 foreach name $searching {
   set inst [$block findInst $name]
-  set misses [access_misses [spare_access_points $inst]]
+  set misses [access_misses [access_points $inst 0 0 {SIGNAL CLOCK}]]
   set box [$inst getBBox]
   lassign [$inst getLocation] x y
   set width [$box getDX]
@@ -619,7 +618,7 @@ foreach name $searching {
       set x0 [expr {[$box xMin] + $dx}]
       set y0 [expr {[$box yMin] + $dy}]
       if {![is_free $name $x0 $y0 [expr {$x0 + $width}] [expr {$y0 + [$box getDY]}]]
-          || [llength [access_misses [spare_access_points $inst $dx $dy]]] > 0} {
+          || [llength [access_misses [access_points $inst $dx $dy {SIGNAL CLOCK}]]] > 0} {
         continue
       }
       vacate $name

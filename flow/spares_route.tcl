@@ -57,7 +57,6 @@ global_route -congestion_report_file $flow_dir/spares_congestion.rpt -congestion
 # with FIXED paths, so the router neither rips it up nor writes it back, and
 # the original wires go back after the antenna repair.
 source [file dirname [info script]]/eco1_hold.tcl
-source [file dirname [info script]]/spares_access.tcl
 set held 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && ![dict exists $nets [$net getName]]} {
@@ -81,20 +80,8 @@ file copy -force $flow_dir/spares_drc.rpt $flow_dir/spares_drc_$round.rpt
 # fewest kept Metal2 shapes over it and no access point near one, and its
 # spare nets are routed again in the next round, up to six rounds. A group
 # keeps its other cells, so the distance rule still holds.
-proc marker_points {file} {
-  set points {}
-  set handle [open $file]
-  foreach line [split [read $handle] "\n"] {
-    if {[regexp {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $line -> x0 y0 x1 y1]} {
-      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-      lappend points [list [expr {round(($x0 + $x1) / 2 * $dbu)}] [expr {round(($y0 + $y1) / 2 * $dbu)}]]
-    }
-  }
-  close $handle
-  return $points
-}
 
-# markers as {x y {net names}}
+# markers of a report as {x y {net names}}
 proc marker_sources {file} {
   set markers {}
   set handle [open $file]
@@ -112,6 +99,12 @@ proc marker_sources {file} {
   }
   close $handle
   return $markers
+}
+
+# a point within margin_x across or margin_y above or below the box
+proc beside {box x y} {
+  expr {$x >= [$box xMin] - $::margin_x && $x <= [$box xMax] + $::margin_x
+    && $y >= [$box yMin] - $::margin_y && $y <= [$box yMax] + $::margin_y}
 }
 
 proc metal2_shapes {x0 y0 x1 y1} {
@@ -148,7 +141,7 @@ foreach row [$block getRows] {
 }
 set rows [lsort -integer -index 0 $rows]
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set points [marker_points $flow_dir/spares_drc.rpt]
+set points [marker_sources $flow_dir/spares_drc.rpt]
 if {[llength $points] > 0 && $round < $last_round} {
   # a marker within a micron across or a row above or below, where a wire
   # leaving the spare's pins meets a held one
@@ -160,7 +153,7 @@ if {[llength $points] > 0 && $round < $last_round} {
     set box [$inst getBBox]
     foreach point $points {
       lassign $point x y
-      if {$x >= [$box xMin] - $margin_x && $x <= [$box xMax] + $margin_x && $y >= [$box yMin] - $margin_y && $y <= [$box yMax] + $margin_y} {
+      if {[beside $box $x $y]} {
         dict set moving [$inst getName] $inst
       }
     }
@@ -168,12 +161,12 @@ if {[llength $points] > 0 && $round < $last_round} {
   # a marker away from every spare, on a wire of a spare net: the spare of
   # that net nearest to it, within 15 um
   set reach [expr {15 * $dbu}]
-  foreach marker [marker_sources $flow_dir/spares_drc.rpt] {
+  foreach marker $points {
     lassign $marker x y names
     set near {}
     foreach inst $spares {
       set box [$inst getBBox]
-      if {$x >= [$box xMin] - $margin_x && $x <= [$box xMax] + $margin_x && $y >= [$box yMin] - $margin_y && $y <= [$box yMax] + $margin_y} {
+      if {[beside $box $x $y]} {
         set near {}
         break
       }
@@ -278,7 +271,7 @@ if {[llength $points] > 0 && $round < $last_round} {
               && ([lindex $best 0] < [lindex $cost 0] || [lindex $best 1] <= [lindex $cost 1])} {
             continue
           }
-          if {[llength [access_misses [spare_access_points $inst $dx $dy]]] > 0} {
+          if {[llength [access_misses [access_points $inst $dx $dy {SIGNAL CLOCK}]]] > 0} {
             continue
           }
           set best [list {*}$cost $dx $dy]
@@ -329,7 +322,7 @@ while {[check_antennas] > 0 && $antenna_round < 3} {
   detailed_route -output_drc $flow_dir/spares_drc.rpt -droute_end_iter $passes -save_guide_updates -verbose 1
   incr antenna_round
 }
-set markers [llength [marker_points $flow_dir/spares_drc.rpt]]
+set markers [llength [marker_sources $flow_dir/spares_drc.rpt]]
 release_held_nets
 puts "spares routing: $held nets released"
 

@@ -11,7 +11,7 @@ Placement
 
 The 1.1 access step judges the pins of signal nets only, so in run 015 the
 clock pins of 50 spare flip-flops lay under held wires, and most of its 81
-markers were there. ``flow/spares_access.tcl`` adds the clock pin to the
+markers were there. The spare stages now add the clock pin to the
 judged points, and a spare still covered searches out to 500 um::
 
   spares: 87 groups, 1566 cells placed

@@ -40,8 +40,7 @@ cells: NAND2, NOR2, inverters, MUX2, AOI21, OAI21, XOR2, a buffer, two scan
 flip-flops and five tie cells a group) to the 1.1 base, so that a later fix
 of a few gates needs new metal and via masks only (`doc/backend.rst`,
 Release 1.2 spare cells; the spare list is `doc/spares.csv`). It is made by
-`flow/spares.mk` with `flow/spares_place.tcl`, `flow/spares_access.tcl` and
-`flow/spares_route.tcl` on the 1.1 final database, and signed off with
+`flow/spares.mk` with `flow/spares_place.tcl` and `flow/spares_route.tcl` on the 1.1 final database, and signed off with
 `signoff/kanpur_sf_spares.toml`. Release 1.2 is signed off and tagged
 `v1.2`: in run 016 the sign-off of the database built at 3cd1c1e (built
 identically in a clean clone) ended SIGNOFF PASS with 30 checks passed and
@@ -65,7 +64,11 @@ the releases.
 Between 2f59d23 and `v1.1` the flow changed only in `flow/eco1_hold.tcl`,
 which now takes the shape decoding from the trunk step. A placement run with
 it moved the same 138 cells by the same offsets, so the database of run 014
-stands for `v1.1`.
+stands for `v1.1`. After `v1.2`, `access_points` in `flow/eco1_hold.tcl`
+took the pin types as an argument, so that the spare stages judge clock pins
+without a copy of it, and `flow/spares_route.tcl` reads its marker report
+with one procedure; the 1.1 and 1.2 stages run again with them gave the
+same `final.def` as the signed-off databases.
 
 ## Targets and results
 
