@@ -58,7 +58,8 @@ $(ECO_DIR)/flat_1_0.v: $(FLOW_DIR)/synth.v
 $(ECO_DIR)/flat_1_1.v: $(ECO_DIR)/synth.v
 	$(call eco_flatten,$<,$@)
 
-$(ECO_DIR)/cone.tcl: $(ECO_DIR)/flat_1_0.v $(ECO_DIR)/flat_1_1.v flow/eco_cone.py
+STAMP_INPUTS_eco_cone = flow/eco_cone.py
+$(ECO_DIR)/cone.tcl: $(FLOW_STAMPS)/eco_cone.sha1 $(ECO_DIR)/flat_1_0.v $(ECO_DIR)/flat_1_1.v
 	python3 flow/eco_cone.py $(FLOW_DIR)/synth.v $(ECO_DIR)/synth.v $(ECO_DIR)/flat_1_0.v $(ECO_DIR)/flat_1_1.v \
 	  $@ $(ECO_DIR)/cone.rpt $(ECO_LIBS) || (rm -f $@; exit 1)
 	cat $(ECO_DIR)/cone.rpt
@@ -83,13 +84,13 @@ eco-frozen-list: $(ECO_FLOW)/eco1_placed.odb flow/eco1_frozen.tcl
 # seal, fill and stream, views and own checks as for 1.0
 # The second make takes the ECO's database as old, so it would keep a GDS
 # or view of an earlier ECO run: they are deleted first.
-$(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.odb flow/gds.py flow/fill.py
+$(ECO_FLOW)/final.gds: $(FLOW_STAMPS)/gds.sha1 $(ECO_FLOW)/final.odb
 	rm -f $@
 	$(ECO_SUBMAKE) $@
 
 eco-views: $(ECO_FLOW)/views/stamp
 
-$(ECO_FLOW)/views/stamp: $(ECO_FLOW)/final.gds
+$(ECO_FLOW)/views/stamp: $(FLOW_STAMPS)/views.sha1 $(ECO_FLOW)/final.gds
 	rm -rf $(ECO_FLOW)/views
 	$(ECO_SUBMAKE) -o $(ECO_FLOW)/final.gds views
 	touch $@

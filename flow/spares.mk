@@ -37,7 +37,7 @@ $(SPARE_FLOW)/final.odb: $(FLOW_STAMPS)/spares_route.sha1 $(SPARE_FLOW)/spares_p
 	test -f $(SPARE_FLOW)/final.odb
 
 # seal, fill and stream, views and own checks as for 1.0
-$(SPARE_FLOW)/final.gds: $(SPARE_FLOW)/final.odb flow/gds.py flow/fill.py
+$(SPARE_FLOW)/final.gds: $(FLOW_STAMPS)/gds.sha1 $(SPARE_FLOW)/final.odb
 	rm -f $@
 	$(SPARE_SUBMAKE) $@
 
@@ -46,7 +46,7 @@ views: spares-views
 
 # The spares add no pin: the 1.2 pinout equals the committed one, but for
 # the line that names its database.
-$(SPARE_FLOW)/views/stamp: $(SPARE_FLOW)/final.gds doc/pinout.csv
+$(SPARE_FLOW)/views/stamp: $(FLOW_STAMPS)/views.sha1 $(SPARE_FLOW)/final.gds
 	rm -rf $(SPARE_FLOW)/views
 	$(SPARE_SUBMAKE) -o $(SPARE_FLOW)/final.gds views
 	grep -v '^#' doc/pinout.csv > $(SPARE_FLOW)/views/pinout_committed.csv
