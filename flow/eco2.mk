@@ -13,7 +13,7 @@ ECO2_SUBMAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO2_FLOW) -o $(ECO2_FLOW
 ECO2_SPARE_SUBMAKE = $(ECO2_SUBMAKE) SPARE_FLOW=$(ECO2_FLOW) SPARE_LIST_FILE=$(ECO2_SPARE_LIST)
 
 .PHONY: eco2-src eco2-synth eco2-patch eco2-route eco2-views eco2-checks eco2-spare-list-check eco2-spare-check
-.PHONY: eco2-scan-off eco2-clean
+.PHONY: eco2-scan-off eco2-picture eco2-clean
 
 ifneq ($(FLOW_DIR),$(ECO2_FLOW))
 ifneq ($(FLOW_DIR),$(SPARE_FLOW))
@@ -24,6 +24,7 @@ eco2-synth: $(ECO2_DIR)/synth.v
 eco2-patch: $(ECO2_FLOW)/eco2_patched.odb
 eco2-route: $(ECO2_FLOW)/final.odb
 eco2-views: $(ECO2_FLOW)/views/stamp
+eco2-picture: $(ECO2_FLOW)/layout_1_3.png
 views: eco2-views
 
 # the 1.0 sources with the 1.1 patch and then the 1.3 patch
@@ -47,8 +48,8 @@ $(ECO2_DIR)/synth.v: $(FLOW_STAMPS)/eco2_synth.sha1 | $(ECO2_DIR)/src/stamp
 	cp $(ECO2_DIR)/orfs/results/ihp-sg13g2/kanpur_sf/base/1_2_yosys.v $@
 
 # the patch on the 1.2 final database: spares connected, nothing placed
-STAMP_INPUTS_eco2_patch = flow/eco2_patch.tcl $(FLOW_COMMON)
-$(ECO2_FLOW)/eco2_patched.odb: $(FLOW_STAMPS)/eco2_patch.sha1 $(SPARE_FLOW)/final.odb doc/spares.csv
+STAMP_INPUTS_eco2_patch = flow/eco2_patch.tcl doc/spares.csv $(FLOW_COMMON)
+$(ECO2_FLOW)/eco2_patched.odb: $(FLOW_STAMPS)/eco2_patch.sha1 $(SPARE_FLOW)/final.odb
 	mkdir -p $(ECO2_FLOW)/logs
 	env FLOW_DIR=$(ECO2_FLOW) ECO2_START=$(SPARE_FLOW)/final.odb ECO2_SPARE_LIST=doc/spares.csv \
 	  $(FLOW_OPENROAD) flow/eco2_patch.tcl > $(ECO2_FLOW)/logs/patch.log 2>&1 \
@@ -61,9 +62,20 @@ $(ECO2_FLOW)/final.odb: $(FLOW_STAMPS)/eco2_route.sha1 $(ECO2_FLOW)/eco2_patched
 	env FLOW_DIR=$(ECO2_FLOW) $(FLOW_OPENROAD) flow/eco2_route.tcl > $(ECO2_FLOW)/logs/route.log 2>&1 \
 	  || (tail -30 $(ECO2_FLOW)/logs/route.log; exit 1)
 
+# layout picture of the patch region: spares in use, unused spares and the
+# wires of the nets routed again, over the routed metal
+STAMP_INPUTS_eco2_picture = flow/eco2_marks.tcl flow/eco2_picture.py
+$(ECO2_FLOW)/layout_1_3.png: $(FLOW_STAMPS)/eco2_picture.sha1 $(ECO2_FLOW)/final.gds
+	env ECO2_DB=$(ECO2_FLOW)/final.odb ECO2_USED=$(ECO2_FLOW)/eco2_used.txt ECO2_NETS=$(ECO2_FLOW)/eco2_nets.txt \
+	  ECO2_MARKS=$(ECO2_FLOW)/eco2_marks.txt openroad -exit -no_init flow/eco2_marks.tcl > $(ECO2_FLOW)/logs/picture.log 2>&1 \
+	  || (tail -30 $(ECO2_FLOW)/logs/picture.log; exit 1)
+	$(FLOW_KLAYOUT) -r flow/eco2_picture.py -rd gds_file=$(ECO2_FLOW)/merged.gds -rd marks_file=$(ECO2_FLOW)/eco2_marks.txt \
+	  -rd png_file=$@ >> $(ECO2_FLOW)/logs/picture.log 2>&1 || (tail -30 $(ECO2_FLOW)/logs/picture.log; exit 1)
+	tail -1 $(ECO2_FLOW)/logs/picture.log
+
 # The patch adds no pin: the 1.3 pinout equals the committed one, but for
 # the line that names its database.
-$(ECO2_FLOW)/views/stamp: $(ECO2_FLOW)/final.gds doc/pinout.csv
+$(ECO2_FLOW)/views/stamp: $(FLOW_STAMPS)/views.sha1 $(ECO2_FLOW)/final.gds
 	rm -rf $(ECO2_FLOW)/views
 	$(ECO2_SUBMAKE) -o $(ECO2_FLOW)/final.gds views
 	grep -v '^#' doc/pinout.csv > $(ECO2_FLOW)/views/pinout_committed.csv
@@ -73,7 +85,8 @@ $(ECO2_FLOW)/views/stamp: $(ECO2_FLOW)/final.gds doc/pinout.csv
 # The 1.3 spare list marks the spares that the patch took, and the tie-low
 # cell that still ties the used flip-flop's scan inputs (design review M1).
 # doc/spares.csv stays the 1.2 list, which the 1.2 checks compare (M2).
-$(ECO2_FLOW)/spares.csv: $(ECO2_FLOW)/final.odb flow/spare_list.tcl
+STAMP_INPUTS_spare_list = flow/spare_list.tcl
+$(ECO2_FLOW)/spares.csv: $(FLOW_STAMPS)/spare_list.sha1 $(ECO2_FLOW)/final.odb
 	env SPARE_DB=$< SPARE_LIST=$@ SPARES_USED=$(ECO2_FLOW)/eco2_used.txt openroad -exit -no_init flow/spare_list.tcl
 
 eco2-spare-list-check: $(ECO2_FLOW)/spares.csv

@@ -12,9 +12,14 @@ source [file dirname [info script]]/rc.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-# The new wires stay on Metal2 to Metal4 (Metal1 inside the cells' pins), so
-# that Metal5 and the top metals are routed on by no new net.
+# The guides of the changed nets are drawn on Metal2 to Metal4. The detailed
+# router needs the 1.2 range, Metal2 to Metal5, since it stops on the held
+# nets' Metal5 guides otherwise (DRT-0155), and it took Metal5 for one net
+# (net13477) in run 017. Metal5 changes anyway, because request_data[4]
+# loses the Metal5 segment that it had in 1.2. The top metals carry no
+# changed net: each routed net is checked for its layers after routing.
 set_routing_layers -signal Metal2-Metal4 -clock Metal2-Metal4
+set new_layers {Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4}
 
 # nets to route again, from the patch
 set nets [dict create]
@@ -30,11 +35,25 @@ foreach name [split [read $file] "\n"] {
 }
 close $file
 puts "eco2 routing: [dict size $nets] nets to route again"
+source [file dirname [info script]]/eco1_hold.tcl
+
+# length of a wire: its segments' lengths, vias not counted
+proc wire_length {wire} {
+  set length 0
+  foreach shape [step_shapes [wire_steps $wire]] {
+    lassign $shape layer a0 b0 a1 b1
+    if {[$layer getType] eq "ROUTING"} {
+      set length [expr {$length + max($a1 - $a0, $b1 - $b0)}]
+    }
+  }
+  return $length
+}
+
 set old_length [dict create]
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    dict set old_length $name [$wire getLength]
+    dict set old_length $name [wire_length $wire]
     odb::dbWire_destroy $wire
   }
 }
@@ -43,8 +62,9 @@ dict for {name net} $nets {
 # derated and overflow iterations stop at 10
 global_route -congestion_report_file $flow_dir/eco2_congestion.rpt -congestion_iterations 10 -allow_congestion -verbose
 
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
 # held nets, as in the 1.1 and 1.2 routing stages
-source [file dirname [info script]]/eco1_hold.tcl
 set held 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && ![dict exists $nets [$net getName]]} {
@@ -86,7 +106,9 @@ close $handle
 release_held_nets
 puts "eco2 routing: $held nets released, $markers routing markers"
 
-# wire of each routed net against the half perimeter of its pins' cells
+# wire of each routed net against the half perimeter of its pins' cells,
+# and its layers
+set off_layers {}
 dict for {name net} $nets {
   set x0 Inf; set y0 Inf; set x1 -Inf; set y1 -Inf
   foreach iterm [$net getITerms] {
@@ -100,11 +122,17 @@ dict for {name net} $nets {
   set layers {}
   set length 0
   if {$wire ne "NULL"} {
-    set length [$wire getLength]
+    set length [wire_length $wire]
     foreach step [wire_steps $wire] {
       if {[lindex $step 0] in {path tech_via}} {
         dict set layers [[lindex $step 1] getName] 1
       }
+    }
+  }
+  foreach layer [dict keys $layers] {
+    set base [lindex [split $layer _] 0]
+    if {$base ni $new_layers} {
+      lappend off_layers "$name on $layer"
     }
   }
   set before [expr {[dict exists $old_length $name] ? [format %.1f [expr {[dict get $old_length $name] / double($dbu)}]] : "new"}]
@@ -121,6 +149,9 @@ if {$antennas > 0} {
 }
 if {$markers > 0} {
   error "$markers routing markers are left, listed in $flow_dir/eco2_drc.rpt"
+}
+if {[llength $off_layers] > 0} {
+  error "routed nets leave Metal1 to Metal5: $off_layers"
 }
 
 # every net with two pins or more has wires
