@@ -597,12 +597,141 @@ Taking a spare into use
 
 A metal-only change clears dont_touch on the spares that it uses, disconnects
 their inputs from the tie nets, connects them to the logic, sets dont_touch
-again and routes only the changed nets with the others held. It adds the
-names to the list of spares in use, writes ``doc/spares.csv`` again with
-``make spare-list SPARES_USED=...``, and keeps ``base_layers`` in its own
-``[frozen]`` table. It must run the spare check (``make spare-check``), the
-sign-off with its own configuration, and the own checks of ``make
-spares-checks``.
+again and routes only the changed nets with the others held. It keeps
+``base_layers`` in its own ``[frozen]`` table, writes a spare list of its own
+with the spares in use marked, and runs the spare check with that list, the
+sign-off with its own configuration, and the own checks of the release before
+it. Release 1.3 is the first such change; what it needed beyond this is
+listed under Release 1.3 below.
+
+Release 1.3 metal-only change
+-----------------------------
+
+Release 1.3 adds ``LOG_STATUS`` bit 4, ``clear_refused`` (Kanpur-SF
+specification, Error log), with spare cells alone on the 1.2 final database:
+no cell is added, removed, moved or resized, and only metal and via masks
+are made again. ``make eco2-route`` runs ``flow/eco2_patch.tcl`` and
+``flow/eco2_route.tcl`` from ``flow/eco2.mk`` in ``build/eco2``; ``make
+eco2-gds`` streams the result with ``flow/eco2_fill.py``.
+
+The patch
+~~~~~~~~~
+
+``flow/eco2_patch.tcl`` holds the patch as a table of pins, each with the
+RTL signal that its connection makes. The nets of the 1.1 logic that it
+joins were read from the 1.2 final netlist, and the script checks each by its
+driver, so that another start database stops it. Wire lengths are those of
+run 017.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 26 28 12
+
+   * - Spare
+     - Master
+     - Function
+     - Connections
+     - Wire of the output net
+   * - ``spare_71_1812_dff2``
+     - ``sg13g2_sdfrbpq_1``
+     - ``clear_refused``
+     - Q to ``eco2_clear_refused``; D from ``eco2_clear_refused_next``;
+       ``RESET_B`` cut from the group's tie-high and joined to
+       ``u_core/net8655``, a branch of the reset tree of ``log_count`` with
+       six loads, 5.7 um away; CLK on its 1.2 leaf
+       ``clknet_leaf_383_core_core_clk_regs``; SCE and SCD kept on
+       ``spare_71_1812_tielo2``
+     - 414.0 um for 296.7 um of pins (four loads)
+   * - ``spare_71_1812_nor1``
+     - ``sg13g2_nor2_2``
+     - hold term, ``!(log_status_write | clear_refused)``
+     - A from ``eco1_net_100`` (``log_status_write``, ``eco1_cell_71/Y``);
+       B from ``eco2_clear_refused``; Y to ``eco2_refused_hold``
+     - 9.7 um
+   * - ``spare_71_1812_nor2``
+     - ``sg13g2_nor2_2``
+     - next state, ``!(log_clear | hold term)``, which equals
+       ``log_status_write ? !log_clear : clear_refused``
+     - A from ``net13477`` (``log_clear``, the buffer ``fanout13477`` of
+       ``eco1_cell_120/Y``); B from ``eco2_refused_hold``; Y to
+       ``eco2_clear_refused_next``
+     - 55.0 um
+   * - ``spare_33_1718_xor1``
+     - ``sg13g2_xor2_1``
+     - comparison bit 4, ``request_data[4] ^ clear_refused``
+     - A from ``u_core/u_spi/request_data[4]``; B from
+       ``eco2_clear_refused``; X to ``eco2_compare_bit4``, which takes input
+       C of ``eco1_cell_103`` and ``eco1_cell_184`` from ``request_data[4]``
+     - 76.4 um
+   * - ``spare_71_1500_mux1``
+     - ``sg13g2_mux2_2``
+     - read bit 4: ``clear_refused`` at ``LOG_STATUS``, else the 1.1
+       ``read_value[4]``
+     - S from ``eco1_net_86`` (``request_address == LOG_STATUS``,
+       ``eco1_cell_55/Y``); A0 from ``read_value[4]``; A1 from
+       ``eco2_clear_refused``; X to ``eco2_read_bit4``, which takes D of
+       ``acknowledge_data[4]`` from ``read_value[4]``
+     - 82.9 um
+   * - ``spare_71_1812_tielo2``
+     - ``sg13g2_tielo``
+     - still ties SCE and SCD of the used flip-flop, so it is marked in use
+       with it (design review M1); its other loads stay tied spares
+     - unchanged
+     - 53.5 um
+
+The 1.1 netlist holds the comparison of the written value with
+``LOG_STATUS`` twice: synthesis built one copy for ``log_count``,
+``log_lost[8:2]`` and the gate of entry 0 (bit 4 enters at ``eco1_cell_103``)
+and another for the other ``log_lost`` bits (``eco1_cell_184``). Both take
+the XOR. The write strobe and ``log_clear`` exist as nets, so no further
+gate was needed.
+
+17 nets are routed again: the five new ones, the five nets of the 1.1 logic
+that gain or lose a pin, the reset branch, and six tie nets that lose a load.
+The sign-off goal ``nets_rerouted`` is set to 17 from this count.
+
+Routing and stream
+~~~~~~~~~~~~~~~~~~
+
+``flow/eco2_route.tcl`` removes the wires of the 17 nets, draws their guides
+on Metal2 to Metal4, holds every other net as in 1.1 and 1.2 and runs ten
+detailed-route passes (70, 10, 5 and 0 violations in run 017, 11 minutes at
+8 threads). Fillers stay in place and no antenna diode is inserted (design
+review M3): an antenna violation would be mended by a layer jump
+(``repair_antennas -jumper_only``), and the stage stops on any violation or
+routing marker left. Run 017 had none, so the jump has not yet run.
+
+The stream of 1.3 is made as for 1.2 up to the seal ring. Then
+``flow/eco2_fill.py`` copies the 1.2 fill into it and drops only the metal
+fill pieces that lie within the fill's spacing of geometry that is new on
+their layer; whole pieces are dropped, never cut. In run 017 it dropped 102
+pieces on Metal2, 72 on Metal3, 18 on Metal4 and 1 on Metal5, and none on
+Metal1, the top metals, Activ or GatPoly. The script fails when an expected
+fill layer or cell is missing, when anything is new on Activ or GatPoly, or
+when the result's non-fill geometry differs from the sealed stream.
+
+What the procedure needed beyond the 1.2 text
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Pins of the 1.1 logic move too, not only spare inputs: the XOR output
+  takes input C of two comparison gates, and the multiplexer takes the D
+  input of ``acknowledge_data[4]``.
+* A net that loses a pin is routed again whole. ``request_data[4]`` had a
+  Metal5 segment in 1.2 and has none in 1.3, so Metal5 and Via4 change
+  although no new wire needs them; the top metals stay.
+* The detailed router stops at the held nets' Metal5 guides if the routing
+  range is lowered (DRT-0155), so it keeps the 1.2 range and the stage
+  checks the layers of each routed net instead. One changed net,
+  ``net13477``, took Metal5 in run 017.
+* A used flip-flop keeps its scan inputs on its group's tie-low cell, which
+  must then be marked in use (design review M1), and the spare list of the
+  release is a file of its own, ``doc/spares_1_3.csv``, since the 1.2 checks
+  still compare ``doc/spares.csv`` (M2).
+* Fillers are not removed and no diode is inserted (M3); the stream keeps
+  the 1.2 fill outside the new wires' windows, so that only the routed
+  layers differ (M4, ``make mask-list``).
+* The reset branch is chosen in the script: the branch of the reset tree of
+  ``log_count`` nearest to the flip-flop with at most seven loads.
 
 Limitations
 -----------

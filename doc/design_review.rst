@@ -2,8 +2,8 @@ Kanpur-SF design review
 =======================
 
 The plan was reviewed against the requirements before design work, and a
-second time for protocol cases. The plan of release 1.1 had its own review,
-whose rows are under Release 1.1. Each row gives a failing case that the
+second time for protocol cases. The plans of releases 1.1, 1.2 and 1.3 had
+their own reviews, whose rows are under those releases. Each row gives a failing case that the
 review showed, its severity, the fix that the specification now carries, and
 the test or run that covers it. Testbench runs are named by their ``+test`` argument
 and are described in the Kanpur-SF verification plan.
@@ -346,3 +346,62 @@ here are recorded in ``runs/``.
        rules apply to spares that the list marks unused.
      - ``spare_inputs``, ``spare_outputs`` and the used-spare case, run on
        the 1.2 final database in run 016.
+
+Release 1.3
+-----------
+
+The first plan of release 1.3 (a refused-clear status bit made with spare
+cells alone on the 1.2 base) was rewritten after the faults below were shown
+against the requirements. The bit's function, its resets and the scan case
+were found sound. The runs named here are recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The used flip-flop keeps SCE and SCD on its group's tie-low cell,
+       which is still marked unused, so the spare check's tie rule fails on
+       the 1.3 database ("tie cell drives a used spare").
+     - serious
+     - ``flow/eco2_patch.tcl`` marks that tie-low cell in use with the
+       flip-flop (``spare_71_1812_tielo2``); its other loads stay tied
+       spares.
+     - ``make eco2-spare-check`` on the 1.3 database with the 1.3 list, with
+       the three 1.2 bad cases and a fourth: the list without the tie cell
+       marked fails ``spare_tie_nets``.
+   * - M2
+     - Writing the spare list again with the spares of 1.3 breaks the 1.2
+       list check that ``make signoff`` still runs.
+     - serious
+     - 1.3 has its own list, ``doc/spares_1_3.csv``, compared with its own
+       database; ``doc/spares.csv`` stays the 1.2 list.
+     - ``spares-list-check`` and ``eco2-spare-list-check``, both in
+       ``make signoff``.
+   * - M3
+     - Antenna repair as in 1.1 and 1.2 removes every filler, inserts
+       diodes and places fillers again, so one marker changes the active and
+       contact layers while the cell figures, which leave diodes out, read 0.
+     - serious
+     - ``flow/eco2_route.tcl`` removes no filler and inserts no diode; an
+       antenna is mended by a layer jump, and the stage stops on a violation
+       left.
+     - The 1.3 sign-off (frozen ``base_layers``, antenna check) and the
+       mask list, in run 017; no antenna violation occurred there, so the
+       layer jump has not run.
+   * - M4
+     - The mask list compares 1.3 with a rebuilt 1.2 stream, so a flow
+       change that moved the rebuilt base would pass as metal-only while the
+       base masks already made differ.
+     - serious
+     - Per-layer digests of the released 1.2 stream are committed
+       (``eco/release_1_2_layers.csv``), and the mask list is taken only
+       after the rebuilt 1.2 base layers match them.
+     - ``make mask-list``, and ``make mask-list-case``, which must fail on
+       the 1.0 and 1.1 streams.
+

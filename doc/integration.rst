@@ -583,6 +583,64 @@ written for release 1.0 must change in two places. Its ``log_clear`` writes
 now do nothing, and a write of 1 to ``filter_enable`` without ``filter_set``
 (for example 0x00000001 in place of 0x00000009) never enables the filter.
 
+Release 1.3
+-----------
+
+Release 1.3 adds one status bit to the error log, so that software can tell
+whether its clear of the log was refused. Release 1.2 added spare cells to
+the base layers of 1.1 and changed no function (Kanpur-SF back end, Release
+1.2 spare cells). Release 1.3 is made from those spares on the 1.2
+database, and only the metal and via layers change. Nothing changes at the
+pins. The pinout, the ports of the abstract and of the timing models, the
+timing budgets, the modes, the scan chains and the clock tree are those of
+release 1.2, and so of 1.0. The flip-flop of the new bit is a spare
+flip-flop on no scan chain. ``make eco2-views`` writes the views of the 1.3
+database with the same scripts into ``build/eco2/flow/views/`` and fails if
+its pad list differs from ``doc/pinout.csv``.
+
+.. list-table:: Register changes
+   :header-rows: 1
+
+   * - Register
+     - Release 1.1 and 1.2
+     - Release 1.3
+   * - ``LOG_STATUS`` (0x08) bit 4
+     - reads 0, compared as 0 by a write
+     - ``clear_refused``. A write of ``LOG_STATUS`` that does not empty the
+       log sets it, and one that empties the log clears it. Every chip or
+       filter reset clears it with the log. A write that returns the error
+       status and every other access leave it as it is.
+   * - ``LOG_STATUS`` bits 15:5
+     - read 0, compared as 0 by a write
+     - as in release 1.1
+
+Bit 4 takes part in the comparison like every other bit, so the value that
+software read, written back unchanged, is accepted whatever bit 4 reads. The
+status byte of the write is that of release 1.1, and every other register
+outcome is that of release 1.1. A clear that meets an error in its own core
+cycle empties the log, the error enters as ``LOG0`` and bit 4 reads 0.
+
+Software clears the error log as follows:
+
+#. Read ``LOG_STATUS`` and the entries that it counts.
+#. Write the value read back to ``LOG_STATUS``, all 32 bits.
+#. Read ``LOG_STATUS``. Bit 4 at 0 means that the log was emptied. Bit 4 at 1
+   means that the clear was refused, and the entries already read are still
+   in place, with the later errors behind them or in the lost count. Handle
+   those and write back the value read in this step, with bit 4 set.
+
+Comparing the entries with those read in step 1 stays as a cross-check.
+Software written for release 1.1 that writes back the value it read needs no
+change. Software that builds the written value from the count and the lost
+count, with bit 4 at 0, is refused for as long as bit 4 reads 1, and every
+such write sets it again, so that software never empties the log after its
+first refused clear.
+
+TODO-1.3-LAYOUT: the layout figures of release 1.3, which are not yet
+known. They are the run and database that the 1.3 views come from, its
+sign-off result, the worst setup and hold slack, the spares taken into use
+and the layers whose masks change.
+
 Limitations
 -----------
 
@@ -611,5 +669,10 @@ Limitations
   normal status and the count may come out equal. Comparing the entries that
   were read with ``LOG0`` onwards decides it, except where two entries are
   equal (address parity errors while the tenure counter does not move).
+  Release 1.3 closes this with ``LOG_STATUS`` bit 4.
+* In release 1.3 the status byte of the clearing write still does not show
+  its outcome, so software needs one more read of ``LOG_STATUS``. Bit 4 gives
+  the outcome of the last write of ``LOG_STATUS`` that was carried out, and a
+  reset between that write and the read clears it together with the log.
 * The same-cycle meeting of a clear with a BIST failure is not tested: no
   pin can make a macro fail its march with the kit's SRAM models.

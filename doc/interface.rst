@@ -2,9 +2,13 @@ Kanpur-SF interface
 ===================
 
 This document gives what is seen at the pins and registers of ``kanpur_sf``
-in release 1.1. The behaviour behind it is in the Kanpur-SF specification.
+in release 1.3. The behaviour behind it is in the Kanpur-SF specification.
 Release 1.1 differs from release 1.0 only in how the error log is cleared and
-how ``filter_enable`` is set (see Registers). The pins are the same.
+how ``filter_enable`` is set. Release 1.2 adds spare cells to the layout and
+changes nothing that this document describes. Release 1.3 adds bit 4 of
+``LOG_STATUS``, ``clear_refused``, which shows whether the last write of
+``LOG_STATUS`` was refused (see Registers). The pins are the same in every
+release.
 
 Ports
 -----
@@ -359,10 +363,21 @@ for a backup macro or for a bit beyond the bank word.
 
    * - Bits
      - Field
+     - Function
    * - 3:0
+     - ``log_count``
      - entries in the log (0 to 8)
+   * - 4
+     - ``clear_refused``
+     - 1 when the last write of ``LOG_STATUS`` that was carried out did not
+       empty the log; cleared by a write that empties it and by every reset
+       (release 1.3; reads 0 in earlier releases)
+   * - 15:5
+     -
+     - reserved, read 0
    * - 31:16
-     - errors lost since the log was full (saturates)
+     - ``log_lost``
+     - errors lost since the log was full (saturates at 65,535)
 
 Log entries are kept in arrival order from ``LOG0``. An entry reads as source
 in bits 31:28, macro in bits 27:24, set in bits 23:16 and the low 16 bits of the
@@ -401,22 +416,36 @@ tenure counter in bits 15:0. An empty entry reads zero.
 
 A write of ``LOG_STATUS`` empties the log and clears the lost count only if
 the written value, all 32 bits, equals ``LOG_STATUS`` in the core cycle in
-which the write takes effect. Any other value changes nothing. The write is
-acknowledged with the normal status in both cases, so the status byte does
-not show whether the log was emptied. An error of the clearing cycle, or a
-late response or BIST failure waiting in its flag, enters the emptied log as
-in any other cycle, and ``LOG0`` then holds the first of them.
+which the write takes effect. Bit 4 takes part in this comparison, and bits
+15:5 are compared as 0. A write that empties the log clears
+``clear_refused``. Any other value leaves the entries and the lost count as
+they are and sets ``clear_refused``. The write is acknowledged with the normal status in both
+cases, so the status byte does not show whether the log was emptied. Bit 4
+shows it. A write that returns the error status, a read, and an access to
+any other register leave ``clear_refused`` as it is. Every chip or filter
+reset empties the log and clears ``clear_refused``.
+
+An error of the clearing cycle, or a late response or BIST failure waiting
+in its flag, enters the emptied log as in any other cycle, and ``LOG0`` then
+holds the first of them. ``clear_refused`` is 0 after such a clear.
 
 Software empties the log as follows:
 
 #. Read ``LOG_STATUS`` and the ``n`` entries that it counts, from ``LOG0``
    up.
-#. Write the value read back to ``LOG_STATUS``.
-#. Read ``LOG_STATUS`` and the entries again. A refused clear leaves ``LOG0``
-   to ``LOG(n-1)`` as they were read, with the errors logged since behind
-   them or in the lost count. Software handles those errors and returns to
-   step 2 with the new value. Otherwise the log was emptied, and every entry
-   that it now holds was logged from the clearing cycle on.
+#. Write the value read back to ``LOG_STATUS``, bit 4 included.
+#. Read ``LOG_STATUS``. Bit 4 at 0 means that the log was emptied, and every
+   entry that it now holds was logged from the clearing cycle on. Bit 4 at 1
+   means that the clear was refused. ``LOG0`` to ``LOG(n-1)`` are then as
+   they were read, with the errors logged since behind them or in the lost
+   count. Software reads and handles those errors and returns to step 2 with
+   the value read in this step, whose bit 4 is 1.
+
+Comparing the entries read in step 1 with ``LOG0`` onwards remains a
+cross-check of bit 4. A refused clear leaves the first ``n`` entries as they
+were read, and an accepted one leaves only entries logged from the clearing
+cycle on. Where entries are equal, the comparison cannot tell the two apart,
+and bit 4 decides.
 
 .. list-table:: Counters (32 bits, wrap)
    :header-rows: 1
@@ -464,14 +493,54 @@ A write to ``TEST`` takes effect at the rising edge of bit 40 and is always
 acknowledged. ``soft_reset`` written while scan mode is active stays clear
 and reads back 0.
 
-Changes from release 1.0
-~~~~~~~~~~~~~~~~~~~~~~~~
+Changes from releases 1.0 and 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In release 1.0 ``LOG_STATUS`` was read only, and a write of it returned the
 error status. The log was emptied, whatever it held, by writing 1 to bit 16
 of ``CONTROL``. An error of that core cycle was lost, together with any late
 response or BIST failure waiting in its flag. A ``CONTROL`` write
 loaded ``filter_enable`` from bit 0, and bit 3 was unused.
+
+In releases 1.1 and 1.2 bit 4 of ``LOG_STATUS`` read 0 and was compared as 0.
+Software found the outcome of a clear only by reading the entries again and
+comparing them with those read before the write. Where entries were equal
+(address parity errors while the tenure counter does not move), a refused
+clear could not be told from an accepted one followed by new errors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Behaviour
+     - Release 1.0
+     - Releases 1.1 and 1.2
+     - Release 1.3
+   * - write of ``LOG_STATUS``
+     - error status, nothing changes
+     - empties the log if all 32 bits equal the register, else changes
+       nothing; normal status
+     - as 1.1, with bit 4 compared with ``clear_refused``, which is set
+       when the write is refused and cleared when it empties the log
+   * - ``LOG_STATUS`` bit 4
+     - reads 0
+     - reads 0
+     - ``clear_refused``
+   * - ``CONTROL`` bit 16
+     - ``log_clear``, empties the log
+     - reserved, reads 0
+     - reserved, reads 0
+   * - ``CONTROL`` bit 0 written as 1
+     - sets ``filter_enable``
+     - sets it only with ``filter_set`` (bit 3)
+     - as 1.1
+   * - error of the clearing cycle, or waiting in its flag
+     - lost
+     - enters the emptied log as ``LOG0``
+     - as 1.1, with ``clear_refused`` 0
+   * - outcome of a clear seen by software
+     - always emptied
+     - by comparing the entries
+     - bit 4 of ``LOG_STATUS``
 
 Requests that meet
 ------------------
@@ -512,9 +581,18 @@ Requests that meet
        error in the same core cycle (a lookup error, or a late response or
        BIST failure waiting in its flag)
      - the value is compared with ``LOG_STATUS`` before the error is
-       counted, so the log is emptied and the error enters it as ``LOG0``.
-       In release 1.0 the clear (``CONTROL.log_clear``) won and the error
-       was lost.
+       counted, so the log is emptied, the error enters it as ``LOG0`` and
+       ``clear_refused`` is 0. In release 1.0 the clear
+       (``CONTROL.log_clear``) won and the error was lost.
+   * - a write of ``LOG_STATUS`` with a stale value against a new error in
+       the same core cycle
+     - the log is left as it was, the error is appended or counted as lost,
+       and ``clear_refused`` is 1
+   * - a write of ``LOG_STATUS`` against a chip or filter reset
+     - the reset empties the log and clears ``clear_refused``, whether or
+       not the core took the write before the reset. A write during the
+       reset changes nothing, so ``LOG_STATUS`` reads 0 after the reset
+       until an error is logged or a write is refused
    * - a late response clearing ``filter_enable`` against an SPI write of
        ``CONTROL`` in the same cycle
      - the clear wins, also against a write that carries ``filter_set``

@@ -18,7 +18,11 @@ The RTL is frozen at commit 6562989, in which the status pads ``rdy`` and
 any later change to it is made as an ECO on the routed database. Release 1.1
 is such an ECO. It changes how the error log is cleared and how
 ``filter_enable`` is set (see Error log and Filter enable), and the pins,
-modes, scan chains and clock tree stay as in release 1.0.
+modes, scan chains and clock tree stay as in release 1.0. Release 1.2 adds
+spare cells to the base layers of 1.1 and changes no function. Release 1.3
+adds the status bit ``clear_refused`` to ``LOG_STATUS`` (see Error log). It is
+made from those spare cells, so only the metal and via layers change, and the
+pins, modes, scan chains and clock tree stay as in release 1.2.
 
 Structure
 ---------
@@ -566,6 +570,27 @@ as in any other cycle. With this sequence a clear never removes an entry
 that software has not read. The steps are given in the Kanpur-SF interface
 under Registers.
 
+``LOG_STATUS`` bit 4, ``clear_refused``, records the outcome of the last write
+of ``LOG_STATUS`` that was carried out. A write whose value does not equal
+``LOG_STATUS`` in the core cycle in which it takes effect sets it, and a write
+that empties the log clears it. It is reset with ``log_count``, so every chip
+or filter reset clears it together with the log. A write that is not carried
+out (error status), a read, and an access to any other register leave it as
+it is. The bit takes part in the 32-bit comparison like every other bit, and
+bits 15:5 read 0 and are compared as 0. The value that software read, written
+back unchanged, is therefore accepted whatever bit 4 reads. After a refused
+clear software reads ``LOG_STATUS`` with bit 4 set, handles the new errors and
+writes that value back. If nothing was logged in between, the write empties
+the log and bit 4 returns to 0. A write that differs from the register in
+bit 4 alone is refused, and bit 4 is 1 after it.
+
+A clear that meets an error in its own cycle (a lookup error, or a late
+response or BIST failure waiting in its flag) empties the log, the error
+enters as ``LOG0`` and bit 4 is 0. A refused write in the same cycle leaves
+the log as it was, the error is appended or counted as lost, and bit 4 is 1.
+When bit 4 reads 0 after the write, the log was emptied, and every entry that
+it holds was logged from the clearing cycle on.
+
 In release 1.0 the log was emptied by ``CONTROL.log_clear`` whatever it held,
 and the errors of the clearing cycle and the waiting flags were dropped. An
 error logged after software had read ``LOG_STATUS`` was wiped unread. The
@@ -573,6 +598,12 @@ window spanned at least the clearing frame, about 210 core cycles. Only a
 counter recorded such an error, where its kind has one, without its set or
 macro, so a set that had stopped filtering for a processor could not be
 traced.
+
+In releases 1.1 and 1.2 bits 15:4 of ``LOG_STATUS`` read 0. The write of
+``LOG_STATUS`` was acknowledged with the normal status whether it emptied the
+log or not, so software told a refused clear from an accepted one only by
+comparing the entries that it had read with those that the log held after
+the write.
 
 Filter enable
 ~~~~~~~~~~~~~

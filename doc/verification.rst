@@ -672,3 +672,185 @@ the reason given under Not covered, and log source 6, which needs four held
 sets at a chosen phase. The probe counts BIST failures that meet a clear but
 does not require one, so the same-cycle meeting of a clear with a BIST
 failure stays untested.
+
+Release 1.3
+-----------
+
+Release 1.3 adds ``clear_refused``, bit 4 of ``LOG_STATUS`` (Kanpur-SF
+interface, Registers). Its testbench and reference model are the 1.0 files
+with ``eco/release_1_1.patch`` and then ``eco/release_1_3.patch`` applied, in
+the copy that ``make eco2-src`` writes to ``build/eco2/src``. The register
+model keeps ``clear_refused``. A write of ``LOG_STATUS`` that differs from the
+model's value in any of the 32 bits sets it, one that empties the log clears
+it, and a chip or filter reset clears it. The bench compares ``LOG_STATUS``
+with the model in all 32 bits, bit 4 included, wherever it checks the log,
+and every clear in the other runs writes back the value that was read. The
+protocol models (Kanpur-SF protocol models) do not hold the error log, so
+they are the same in every release.
+
+The run ``+test=errorlog`` checks bit 4 after every refused and every
+accepted clear. It keeps the cases of release 1.1 and adds those below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Check
+   * - each error logged between the read of ``LOG_STATUS`` and the clearing
+       write (tag parity, backup parity, both, address parity, late
+       response), as in 1.1
+     - bit 4 reads 1 after each refused clear, and 0 once the value read
+       again has been written back
+   * - a full log whose clear is stale in the lost count, and a lost count
+       that saturates between the read and the write
+     - refused with bit 4 at 1. The saturated log then reads 0xFFFF0018,
+       and that value written back with one more error in between is
+       accepted and leaves 0
+   * - a refused clear, then the value read written back
+     - accepted, bit 4 returns to 0
+   * - a refused clear, then the value read with bit 4 at 0, then the value
+       read again
+     - the first write is refused and bit 4 stays 1, the second is accepted
+   * - a write with bit 4 at 1 while it reads 0
+     - refused, bit 4 set
+   * - with bit 4 at 1 and with it at 0: writes of ``ID``, ``STATUS``,
+       ``BIST``, ``PENDING`` and ``LOG0`` and of the unused address 0x09, a
+       read of 0x0A, a write of 0x48, a ``CONTROL`` and an ``INJECT`` write
+       and a ``LOG0`` read
+     - each failing access returns the error status, and ``LOG_STATUS`` with
+       bit 4 is unchanged after them all
+   * - every pass of the five sweeps of 1.1: a clear over the core cycle of
+       an address parity error (offsets 1 to 7), a tag parity error (2 to 8)
+       and a late response (-1 to 3), and the address and tag parity sweeps
+       with a late response waiting in its flag
+     - bit 4 is 1 in each pass that is refused and 0 in each pass that is
+       cleared with the event in ``LOG0``, and each window holds both
+       outcomes
+   * - bit 4 at 1, then a chip reset in the frame of a stale ``LOG_STATUS``
+       write
+     - ``LOG_STATUS`` reads 0 after the reset
+   * - bit 4 at 1, then a filter reset with a stale ``LOG_STATUS`` write
+       inside it
+     - the write returns the error status, and ``LOG_STATUS`` reads 0 after
+       the reset
+
+The same-cycle probe of release 1.1 runs with this run and requires the same
+meetings. It compares the written value with ``LOG_STATUS`` with bit 4 taken
+as 0, so for 1.3 ``tests/log_clear/refused_names.svh`` gives it the written
+bit 4 relative to ``clear_refused``. The register has no fixed name in the
+final netlist, and its value therefore comes from the bench's register model,
+which the bench's reads of ``LOG_STATUS`` check against the chip.
+
+``make eco2-log-clear`` runs the errorlog run with the probe on the 1.3 RTL
+and on the 1.3 final netlist, where it must pass, and on the 1.2 final
+netlist, where it must fail. On 1.2 bit 4 reads 0 after a refused clear, so
+the first refused clear already fails there. The final netlists are written
+from the final databases without the bond pads and the other cells that carry
+no logic.
+
+.. list-table:: Results of ``make eco2-log-clear``
+   :header-rows: 1
+
+   * - Design
+     - Expected
+     - Result
+   * - 1.3 RTL
+     - pass
+     - pass
+   * - 1.3 final netlist
+     - pass
+     - TODO-1.3
+   * - 1.2 final netlist
+     - fail
+     - TODO-1.3
+
+On the 1.3 RTL the errorlog run ends with ``BENCH PASS`` after 117,115
+``bus_clk`` cycles with no error, and the probe ends with ``LOG CLEAR PROBE
+PASS`` over 59 writes of ``LOG_STATUS`` that carried the register's value.
+Each sweep holds both outcomes::
+
+  clear against an address parity error, offsets 1 to 7: cleared cleared cleared cleared refused refused refused
+  clear against a tag parity error, offsets 2 to 8: cleared cleared cleared cleared refused refused refused
+  clear against a late response, offsets -1 to 3: cleared cleared cleared refused refused
+  clear against an address parity error with a late response waiting, edges 1 to 6: cleared cleared cleared cleared refused refused
+  clear against a tag parity error with a late response waiting, edges 2 to 8: cleared cleared cleared cleared refused refused refused
+
+The run takes 2.5 s of wall time, after a Verilator build of 545 s on one
+CPU.
+
+``make eco2-mutants`` puts each mutant of the bit into a copy of the 1.3
+register block by a ``sed`` and runs the errorlog run with the probe on it.
+A mutant counts as caught only when its run ends with ``BENCH FAIL``, so a
+failed build or a crash counts as a survivor. The target fails when a ``sed``
+changes nothing, when the copy without a mutant fails, or when a mutant
+survives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change in ``sf_regs``
+     - Result
+     - First error
+   * - none
+     -
+     - pass
+     -
+   * - ``never_set``
+     - ``clear_refused`` loads 0 on every write of ``LOG_STATUS``
+     - caught, 40 errors
+     - the first refused clear (a tag parity error after the read) reads
+       0x00000003 in place of 0x00000013
+   * - ``never_cleared``
+     - ``clear_refused`` is set by a refused write and never cleared by a
+       write
+     - caught, 79 errors
+     - the write-back after the refused clears reads 0x00000010 in place of 0
+   * - ``out_of_compare``
+     - the comparison takes bit 4 as 0, as in 1.1
+     - caught, 92 errors
+     - the write-back after the refused clears is refused and reads
+       0x00000017 in place of 0
+   * - ``read_zero``
+     - bit 4 reads 0
+     - caught, 88 errors
+     - the first refused clear reads 0x00000003 in place of 0x00000013
+   * - ``read_inverted``
+     - bit 4 reads inverted
+     - caught, 108 errors
+     - the read before the first clearing write gives 0x00000012 in place
+       of 0x00000002
+
+``make eco2-mutants`` gave ``ECO2 MUTANTS PASS: 5 of 5 caught, the copy
+without a mutant passes``. Each copy takes about ten minutes on one CPU,
+nearly all of it in the Verilator build.
+
+``make bench-eco2`` runs ``signoff run signoff/kanpur_sf_eco2.toml --only
+lock,design,bench,coverage,mutants`` on the 1.3 RTL, with the nine runs of the
+bench, the errorlog run among them.
+
+.. list-table:: Results of ``make bench-eco2``
+   :header-rows: 1
+
+   * - Figure
+     - Bar
+     - Result
+   * - bench runs passing
+     - 9 of 9
+     - TODO-1.3
+   * - lines covered
+     - 90%
+     - TODO-1.3
+   * - branches covered
+     - 90%
+     - TODO-1.3
+   * - mutants caught over all modules
+     - 26 of 30
+     - TODO-1.3
+   * - mutants caught in control logic
+     - 14 of 20
+     - TODO-1.3
+
+As in 1.1, a BIST failure cannot be made from the pins, so bit 4 after a
+clear that meets a BIST failure is not tested, and log source 6 does not meet
+a clear.

@@ -87,7 +87,7 @@ $(ECO2_FLOW)/views/stamp: $(FLOW_STAMPS)/views.sha1 $(ECO2_FLOW)/final.gds
 # doc/spares.csv stays the 1.2 list, which the 1.2 checks compare (M2).
 STAMP_INPUTS_spare_list = flow/spare_list.tcl
 $(ECO2_FLOW)/spares.csv: $(FLOW_STAMPS)/spare_list.sha1 $(ECO2_FLOW)/final.odb
-	env SPARE_DB=$< SPARE_LIST=$@ SPARES_USED=$(ECO2_FLOW)/eco2_used.txt openroad -exit -no_init flow/spare_list.tcl
+	env SPARE_DB=$(ECO2_FLOW)/final.odb SPARE_LIST=$@ SPARES_USED=$(ECO2_FLOW)/eco2_used.txt openroad -exit -no_init flow/spare_list.tcl
 
 eco2-spare-list-check: $(ECO2_FLOW)/spares.csv
 	diff $(ECO2_SPARE_LIST) $(ECO2_FLOW)/spares.csv
