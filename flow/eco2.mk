@@ -133,7 +133,8 @@ eco2-checks: $(ECO2_FLOW)/final.gds $(SCAN_DIR)/chains.txt eco2-views eco2-src
 	  insertion-delay insertion-delay-case macro-pins macro-pins-case scan-shift scan-shift-case \
 	  four-state four-state-case electromigration electromigration-case clock-trunk clock-trunk-case views-case \
 	  || status=1; \
-	$(MAKE) -k eco2-scan-off eco2-spare-list-check eco2-spare-check eco2-log-clear eco2-mutants mask-list mask-list-case \
+	$(MAKE) -k eco2-scan-off eco2-spare-list-check eco2-spare-check eco2-log-clear eco2-mutants eco2-mutants-case \
+	  mask-list mask-list-case \
 	  || status=1; \
 	exit $$status
 
