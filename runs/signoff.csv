@@ -27,6 +27,20 @@ kanpur_sf_eco1,setup_slack_ns,0.055477
 kanpur_sf_eco1,synth_cells,31762
 kanpur_sf_eco1,timed_endpoints,40930
 kanpur_sf_eco1,wire_length_um,3.0924e+06
+kanpur_sf_eco2,bench_snoops_per_bus_clock,1
+kanpur_sf_eco2,cell_area_um2,767943
+kanpur_sf_eco2,core_area_um2,2.33173e+06
+kanpur_sf_eco2,die_area_um2,5.3546e+06
+kanpur_sf_eco2,excepted_endpoints,6800
+kanpur_sf_eco2,exceptions,69
+kanpur_sf_eco2,hold_slack_ns,0.071861
+kanpur_sf_eco2,max_delays_ns,7.5
+kanpur_sf_eco2,period_ns,7.5
+kanpur_sf_eco2,power_mw,78.1404
+kanpur_sf_eco2,setup_slack_ns,0.066085
+kanpur_sf_eco2,synth_cells,31679
+kanpur_sf_eco2,timed_endpoints,40936
+kanpur_sf_eco2,wire_length_um,3.12784e+06
 kanpur_sf_spares,bench_snoops_per_bus_clock,1
 kanpur_sf_spares,cell_area_um2,767943
 kanpur_sf_spares,core_area_um2,2.33173e+06
