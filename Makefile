@@ -46,7 +46,7 @@ mutant-proofs:
 early: $(FLOW_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_DIR)/place.odb --out build/signoff/early
 
-ci: bench bench-eco1 four-state four-state-case place early floorplan-check floorplan-check-case
+ci: bench bench-eco1 bench-eco2 four-state four-state-case place early floorplan-check floorplan-check-case
 
 # whole sign-off from a clean checkout: 1.0, the 1.1 ECO, the 1.2 spares and
 # the 1.3 metal-only change, each built to GDS from the one before, the

@@ -636,10 +636,16 @@ count, with bit 4 at 0, is refused for as long as bit 4 reads 1, and every
 such write sets it again, so that software never empties the log after its
 first refused clear.
 
-TODO-1.3-LAYOUT: the layout figures of release 1.3, which are not yet
-known. They are the run and database that the 1.3 views come from, its
-sign-off result, the worst setup and hold slack, the spares taken into use
-and the layers whose masks change.
+The 1.3 database of run 017 is the 1.2 database with six spare cells taken
+into use and 17 nets routed again; no cell was added, removed, moved or
+resized, and its sign-off ended SIGNOFF PASS (30 checks). Its timing is that
+of 1.2: worst setup +0.066 ns (func and bist, slow corner), worst hold
++0.072 ns (fast corner), and the new paths have at least 1.14 ns of setup
+and 0.36 ns of hold slack. The masks that change are Metal1 to Metal5 and
+Via1 to Via4 (with the metal fill of Metal2 to Metal5); every layer below
+Metal1 and the top metals stay as in 1.2 (``make mask-list``). ``make
+eco2-views`` writes the 1.3 views from this database, and their pinout equals
+``doc/pinout.csv``.
 
 Limitations
 -----------
@@ -664,6 +670,10 @@ Limitations
   +0.055 ns at the slow corner, and 138 of its new cells stand up to
   29.5 um from the centre of their neighbours, where their pins could be
   reached without moving a wire of 1.0.
+* Release 1.3's views (``make eco2-views``) come from the database of run
+  017. Its flip-flop ``clear_refused`` is a spare cell, named
+  ``spare_71_1812_dff2`` in the netlists, and it is on no scan chain: a scan
+  test neither loads nor observes it.
 * With the 1.1 clear, software cannot always tell a refused clear from an
   accepted one followed by new errors, since both are acknowledged with the
   normal status and the count may come out equal. Comparing the entries that

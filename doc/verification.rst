@@ -759,10 +759,10 @@ no logic.
      - pass
    * - 1.3 final netlist
      - pass
-     - TODO-1.3
+     - pass (run 017)
    * - 1.2 final netlist
      - fail
-     - TODO-1.3
+     - fails, ``BENCH FAIL 40 errors`` (run 017)
 
 On the 1.3 RTL the errorlog run ends with ``BENCH PASS`` after 117,115
 ``bus_clk`` cycles with no error, and the probe ends with ``LOG CLEAR PROBE
@@ -776,7 +776,12 @@ Each sweep holds both outcomes::
   clear against a tag parity error with a late response waiting, edges 2 to 8: cleared cleared cleared cleared refused refused refused
 
 The run takes 2.5 s of wall time, after a Verilator build of 545 s on one
-CPU.
+CPU. On the 1.3 final netlist of run 017 it also ends with ``BENCH PASS`` and
+``LOG CLEAR PROBE PASS`` (11.5 s of run after a build of 764 s on four
+CPUs). On the 1.2 final netlist the first refused clear fails::
+
+  24659.0 ns ERROR tag parity error after the read: LOG_STATUS 00000003, ..., expected 3 entries, 0 lost, clear_refused 1
+  BENCH FAIL 40 errors
 
 ``make eco2-mutants`` puts each mutant of the bit into a copy of the 1.3
 register block by a ``sed`` and runs the errorlog run with the probe on it.
@@ -837,19 +842,22 @@ bench, the errorlog run among them.
      - Result
    * - bench runs passing
      - 9 of 9
-     - TODO-1.3
+     - 9 of 9, 9.08 s of simulation (at most 40 s)
    * - lines covered
      - 90%
-     - TODO-1.3
+     - 98.70% (1,135 of 1,150)
    * - branches covered
      - 90%
-     - TODO-1.3
+     - 97.94% (381 of 389)
    * - mutants caught over all modules
      - 26 of 30
-     - TODO-1.3
+     - 30 of 30
    * - mutants caught in control logic
      - 14 of 20
-     - TODO-1.3
+     - 18 of 20 (survivors 92 and 94, as in 1.1)
+
+The sign-off of run 017 on the 1.3 database ran the same bench, coverage
+and mutants and passed them.
 
 As in 1.1, a BIST failure cannot be made from the pins, so bit 4 after a
 clear that meets a BIST failure is not tested, and log source 6 does not meet

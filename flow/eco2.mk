@@ -13,7 +13,7 @@ ECO2_SUBMAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO2_FLOW) -o $(ECO2_FLOW
 ECO2_SPARE_SUBMAKE = $(ECO2_SUBMAKE) SPARE_FLOW=$(ECO2_FLOW) SPARE_LIST_FILE=$(ECO2_SPARE_LIST)
 
 .PHONY: eco2-src eco2-synth eco2-patch eco2-route eco2-views eco2-checks eco2-spare-list-check eco2-spare-check
-.PHONY: eco2-scan-off eco2-picture eco2-clean
+.PHONY: eco2-scan-off eco2-picture eco2-paths eco2-clean
 
 ifneq ($(FLOW_DIR),$(ECO2_FLOW))
 ifneq ($(FLOW_DIR),$(SPARE_FLOW))
@@ -72,6 +72,17 @@ $(ECO2_FLOW)/layout_1_3.png: $(FLOW_STAMPS)/eco2_picture.sha1 $(ECO2_FLOW)/final
 	$(FLOW_KLAYOUT) -r flow/eco2_picture.py -rd gds_file=$(ECO2_FLOW)/merged.gds -rd marks_file=$(ECO2_FLOW)/eco2_marks.txt \
 	  -rd png_file=$@ >> $(ECO2_FLOW)/logs/picture.log 2>&1 || (tail -30 $(ECO2_FLOW)/logs/picture.log; exit 1)
 	tail -1 $(ECO2_FLOW)/logs/picture.log
+
+# worst setup, hold, recovery and removal through the new nets, one session
+# for each mode and corner, into eco2_paths.rpt
+eco2-paths: $(ECO2_FLOW)/final.odb flow/eco2_paths.tcl
+	rm -f $(ECO2_FLOW)/eco2_paths.rpt
+	for mode in func shift bist; do for corner in slow fast; do \
+	  env ECO2_DB=$(ECO2_FLOW)/final.odb ECO2_SPEF=$(ECO2_FLOW)/eco2_$$corner.spef ECO2_MODE=$$mode ECO2_CORNER=$$corner \
+	    ECO2_PATHS=$(ECO2_FLOW)/eco2_paths.rpt openroad -exit -no_init -threads 1 flow/eco2_paths.tcl \
+	    > $(ECO2_FLOW)/logs/paths_$${mode}_$$corner.log 2>&1 || { tail -20 $(ECO2_FLOW)/logs/paths_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	cat $(ECO2_FLOW)/eco2_paths.rpt
 
 # The patch adds no pin: the 1.3 pinout equals the committed one, but for
 # the line that names its database.
@@ -133,7 +144,7 @@ eco2-checks: $(ECO2_FLOW)/final.gds $(SCAN_DIR)/chains.txt eco2-views eco2-src
 	  insertion-delay insertion-delay-case macro-pins macro-pins-case scan-shift scan-shift-case \
 	  four-state four-state-case electromigration electromigration-case clock-trunk clock-trunk-case views-case \
 	  || status=1; \
-	$(MAKE) -k eco2-scan-off eco2-spare-list-check eco2-spare-check eco2-log-clear eco2-mutants eco2-mutants-case \
+	$(MAKE) -k eco2-scan-off eco2-paths eco2-spare-list-check eco2-spare-check eco2-log-clear eco2-mutants eco2-mutants-case \
 	  mask-list mask-list-case \
 	  || status=1; \
 	exit $$status
