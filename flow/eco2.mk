@@ -127,14 +127,17 @@ eco2-scan-off: $(ECO2_FLOW)/final.odb $(SCAN_DIR)/chains.txt
 	  echo "$$flop: off the scan chains, SCE and SCD tied low"; \
 	done
 
-# own checks on the 1.3 database; the scan chains are those of 1.0
+# own checks on the 1.3 database; the scan chains are those of 1.0. The
+# checks run side by side, ECO2_CHECK_JOBS at a time: the errorlog runs and
+# the mutants are Verilator builds of ten minutes each on one CPU.
+ECO2_CHECK_JOBS ?= 4
 eco2-checks: $(ECO2_FLOW)/final.gds $(SCAN_DIR)/chains.txt eco2-views eco2-src
 	rm -rf $(ECO2_DIR)/scan $(ECO2_DIR)/four_state $(ECO2_DIR)/insertion $(ECO2_DIR)/macro_pins $(ECO2_DIR)/em $(ECO2_DIR)/trunk
 	mkdir -p $(ECO2_DIR)/scan
 	cp $(SCAN_DIR)/chains.txt $(ECO2_DIR)/scan/chains.txt
 	status=0; \
 	env SPEF_SLOW=$(ECO2_FLOW)/eco2_slow.spef SPEF_FAST=$(ECO2_FLOW)/eco2_fast.spef EM_DB=$(ECO2_FLOW)/final.odb \
-	$(ECO2_SUBMAKE) -o $(ECO2_FLOW)/final.gds -o $(ECO2_DIR)/scan/chains.txt -k \
+	$(ECO2_SUBMAKE) -o $(ECO2_FLOW)/final.gds -o $(ECO2_DIR)/scan/chains.txt -k -j $(ECO2_CHECK_JOBS) \
 	  SCAN_DIR=$(ECO2_DIR)/scan FOUR_STATE_DIR=$(ECO2_DIR)/four_state FOUR_STATE_RTL="$(ECO2_RTL)" \
 	  FOUR_STATE_CASE_FILE=$(ECO2_DIR)/src/rtl/sf_bus_rx.sv \
 	  INSERTION_DIR=$(ECO2_DIR)/insertion INSERTION_DB=$(ECO2_FLOW)/final.odb \
@@ -144,7 +147,7 @@ eco2-checks: $(ECO2_FLOW)/final.gds $(SCAN_DIR)/chains.txt eco2-views eco2-src
 	  insertion-delay insertion-delay-case macro-pins macro-pins-case scan-shift scan-shift-case \
 	  four-state four-state-case electromigration electromigration-case clock-trunk clock-trunk-case views-case \
 	  || status=1; \
-	$(MAKE) -k eco2-scan-off eco2-paths eco2-spare-list-check eco2-spare-check eco2-log-clear eco2-mutants eco2-mutants-case \
+	$(MAKE) -k -j $(ECO2_CHECK_JOBS) eco2-scan-off eco2-paths eco2-spare-list-check eco2-spare-check eco2-log-clear eco2-mutants eco2-mutants-case \
 	  mask-list mask-list-case \
 	  || status=1; \
 	exit $$status
