@@ -10,6 +10,15 @@ SIGNOFF_FLAGS ?=
 
 all: place
 
+# Release folders. The views and own checks of 1.1, 1.2 and 1.3 are built in
+# a second make with FLOW_DIR on the release's folder, where the stages of
+# every release are left out, so that such a make never takes another
+# release's database for the 1.0 one.
+ECO_DIR ?= build/eco
+SPARE_DIR ?= build/spares
+ECO2_DIR ?= build/eco2
+RELEASE_FLOWS = $(ECO_DIR)/flow $(SPARE_DIR)/flow $(ECO2_DIR)/flow
+
 include flow/flow.mk
 include flow/views.mk
 include flow/eco1.mk

@@ -15,7 +15,7 @@ ECO_SUBMAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) -o $(ECO_FLOW)/f
 
 .PHONY: eco-src eco-synth eco-cone eco-place eco-route eco-gds eco-views eco-checks eco-frozen-list eco-log-clear eco-clean
 
-ifneq ($(FLOW_DIR),$(ECO_FLOW))
+ifeq ($(filter $(FLOW_DIR),$(RELEASE_FLOWS)),)
 
 eco-src: $(ECO_DIR)/src/stamp
 eco-synth: $(ECO_DIR)/synth.v
@@ -89,6 +89,7 @@ $(ECO_FLOW)/final.gds: $(FLOW_STAMPS)/gds.sha1 $(ECO_FLOW)/final.odb
 	$(ECO_SUBMAKE) $@
 
 eco-views: $(ECO_FLOW)/views/stamp
+views: eco-views
 
 $(ECO_FLOW)/views/stamp: $(FLOW_STAMPS)/views.sha1 $(ECO_FLOW)/final.gds
 	rm -rf $(ECO_FLOW)/views

@@ -15,9 +15,7 @@ ECO2_SPARE_SUBMAKE = $(ECO2_SUBMAKE) SPARE_FLOW=$(ECO2_FLOW) SPARE_LIST_FILE=$(E
 .PHONY: eco2-src eco2-synth eco2-patch eco2-route eco2-views eco2-checks eco2-spare-list-check eco2-spare-check
 .PHONY: eco2-scan-off eco2-picture eco2-paths eco2-clean
 
-ifneq ($(FLOW_DIR),$(ECO2_FLOW))
-ifneq ($(FLOW_DIR),$(SPARE_FLOW))
-ifneq ($(FLOW_DIR),$(ECO_FLOW))
+ifeq ($(filter $(FLOW_DIR),$(RELEASE_FLOWS)),)
 
 eco2-src: $(ECO2_DIR)/src/stamp
 eco2-synth: $(ECO2_DIR)/synth.v
@@ -152,8 +150,6 @@ eco2-checks: $(ECO2_FLOW)/final.gds $(SCAN_DIR)/chains.txt eco2-views eco2-src
 	  || status=1; \
 	exit $$status
 
-endif
-endif
 endif
 
 eco2-clean:

@@ -2,9 +2,7 @@
 # in, but for the metal fill that the new wires need room from.
 .PHONY: eco2-gds eco2-fill-case
 
-ifneq ($(FLOW_DIR),$(ECO2_FLOW))
-ifneq ($(FLOW_DIR),$(SPARE_FLOW))
-ifneq ($(FLOW_DIR),$(ECO_FLOW))
+ifeq ($(filter $(FLOW_DIR),$(RELEASE_FLOWS)),)
 
 eco2-gds: $(ECO2_FLOW)/final.gds
 
@@ -33,6 +31,4 @@ eco2-fill-case: $(SPARE_FLOW)/final.gds
 	  echo "the fill copy passed an old stream without fill"; exit 1; fi
 	grep '^FAIL' $(ECO2_DIR)/fill_case/fill.log
 
-endif
-endif
 endif

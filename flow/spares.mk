@@ -7,8 +7,7 @@ SPARE_SUBMAKE = $(MAKE) --no-print-directory FLOW_DIR=$(SPARE_FLOW) -o $(SPARE_F
 
 .PHONY: spares-place spares-route spares-gds spares-views spares-checks spares-list-check spares-clean
 
-ifneq ($(FLOW_DIR),$(SPARE_FLOW))
-ifneq ($(FLOW_DIR),$(ECO_FLOW))
+ifeq ($(filter $(FLOW_DIR),$(RELEASE_FLOWS)),)
 
 spares-place: $(SPARE_FLOW)/spares_placed.odb
 spares-route: $(SPARE_FLOW)/final.odb
@@ -78,7 +77,6 @@ spares-checks: $(SPARE_FLOW)/final.gds $(SCAN_DIR)/chains.txt spares-views eco-s
 	$(MAKE) -k spares-list-check spare-check spare-check-case || status=1; \
 	exit $$status
 
-endif
 endif
 
 spares-clean:

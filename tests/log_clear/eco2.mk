@@ -11,9 +11,7 @@ ECO2_LOG_CLEAR_NETLIST_NAMES ?= $(ECO2_FLAT_NAMES)
 
 .PHONY: eco2-log-clear eco2-mutants eco2-mutants-case eco2-mutant-runs
 
-ifneq ($(FLOW_DIR),$(ECO2_FLOW))
-ifneq ($(FLOW_DIR),$(SPARE_FLOW))
-ifneq ($(FLOW_DIR),$(ECO_FLOW))
+ifeq ($(filter $(FLOW_DIR),$(RELEASE_FLOWS)),)
 
 # final netlists without bond pads and other cells that carry no logic
 $(ECO2_LOG_CLEAR_DIR)/final_1_3.v: $(ECO2_FLOW)/final.odb
@@ -91,6 +89,4 @@ eco2-mutants-case:
 	  echo "eco2-mutants passed with a mutant that changes nothing"; exit 1; fi
 	echo "ECO2 MUTANTS CASE PASS: the check fails on a mutant that changes nothing"
 
-endif
-endif
 endif
