@@ -6,7 +6,11 @@ SIGNOFF_SPARES := signoff/kanpur_sf_spares.toml
 SIGNOFF_ECO2 := signoff/kanpur_sf_eco2.toml
 SIGNOFF_FLAGS ?=
 
-.PHONY: all ci bench bench-eco1 bench-eco2 early signoff signoff-1-0 signoff-eco1 signoff-spares signoff-eco2 clean mutant-proofs
+# views of every release; make views builds those of the flow folder alone,
+# which the views check of each release's own checks reads
+views-all: views eco-views spares-views eco2-views
+
+.PHONY: views-all all ci bench bench-eco1 bench-eco2 early signoff signoff-1-0 signoff-eco1 signoff-spares signoff-eco2 clean mutant-proofs
 
 all: place
 

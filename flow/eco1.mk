@@ -89,7 +89,6 @@ $(ECO_FLOW)/final.gds: $(FLOW_STAMPS)/gds.sha1 $(ECO_FLOW)/final.odb
 	$(ECO_SUBMAKE) $@
 
 eco-views: $(ECO_FLOW)/views/stamp
-views: eco-views
 
 $(ECO_FLOW)/views/stamp: $(FLOW_STAMPS)/views.sha1 $(ECO_FLOW)/final.gds
 	rm -rf $(ECO_FLOW)/views

@@ -23,7 +23,6 @@ eco2-patch: $(ECO2_FLOW)/eco2_patched.odb
 eco2-route: $(ECO2_FLOW)/final.odb
 eco2-views: $(ECO2_FLOW)/views/stamp
 eco2-picture: $(ECO2_FLOW)/layout_1_3.png
-views: eco2-views
 
 # the 1.0 sources with the 1.1 patch and then the 1.3 patch
 STAMP_INPUTS_eco2_src = $(ECO_PATCH) $(ECO2_PATCH) $(sort $(wildcard rtl/*.sv tb/*.sv))

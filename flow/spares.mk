@@ -41,7 +41,6 @@ $(SPARE_FLOW)/final.gds: $(FLOW_STAMPS)/gds.sha1 $(SPARE_FLOW)/final.odb
 	$(SPARE_SUBMAKE) $@
 
 spares-views: $(SPARE_FLOW)/views/stamp
-views: spares-views
 
 # The spares add no pin: the 1.2 pinout equals the committed one, but for
 # the line that names its database.
