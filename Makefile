@@ -98,6 +98,11 @@ signoff-1-0:
 	  electromigration electromigration-case clock-trunk clock-trunk-case views-case mutant-proofs || status=1; \
 	exit $$status
 
+# each configuration's design and files.synth are made first: the layout
+# stages of 1.2 and 1.3 do not need them
+signoff-eco1 signoff-spares: eco-src eco-synth
+signoff-eco2: eco2-src eco2-synth
+
 signoff-eco1:
 	status=0; \
 	signoff run $(SIGNOFF_ECO1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/kanpur_sf_eco1 || status=$$?; \
