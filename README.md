@@ -83,7 +83,7 @@ the releases.
 | 1.0 | 152dd7a, the flow of run 012 | `v1.0` at de94715 | run 012 at 152dd7a, and again in run 014 at 9387b53 |
 | 1.1 | ECO database built at 41c6453, signed off from a clean clone at 2f59d23 | `v1.1` at f017943 | run 014 at 2f59d23, recorded at 9387b53 |
 | 1.2 | spare database built at 3cd1c1e (identical in the clean clone) | `v1.2` at a914735 | run 016, recorded at b0bf075 |
-| 1.3 | metal-only database built with the flow of 67f3290 (identical in the clean clone) | `v1.3` at RELCOMMIT | run 017, recorded at ef561e3 |
+| 1.3 | metal-only database built with the flow of 67f3290 (identical in the clean clone) | `v1.3` at 63d2855 | run 017, recorded at ef561e3 |
 
 Between 2f59d23 and `v1.1` the flow changed only in `flow/eco1_hold.tcl`,
 which now takes the shape decoding from the trunk step. A placement run with
