@@ -49,8 +49,8 @@ STAMP_INPUTS_pictures = flow/picture.py flow/gds.py
 
 $(FLOW_STAMPS)/%.sha1: FORCE
 	@mkdir -p $(@D)
-	@sha1sum $(STAMP_INPUTS_$*) | sha1sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $* changed"; fi
+	@new=$@.new.$$$$; sha1sum $(STAMP_INPUTS_$*) | sha1sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "inputs of $* changed"; fi
 
 FORCE:
 
