@@ -67,7 +67,8 @@
       "+test=registers",
       "+test=bist",
       "+test=phases",
-      "+test=directed"
+      "+test=directed",
+      "+test=errorlog"
     ]
   },
   "spec": "doc/specification.rst",

@@ -33,6 +33,7 @@ module sf_core #(
   logic [3:0]  scan_out;
   logic        bus_clock_root;
   logic        soft_reset;
+  logic        soft_reset_synced;
   logic        filter_reset_n;
   logic        core_reset_synced;
   logic        bus_reset_synced;
@@ -129,7 +130,17 @@ module sf_core #(
 
   // resets
 
-  assign filter_reset_n = rst_n && !soft_reset;
+  // soft_reset is taken into the bus domain first, so that both domains are cleared just after
+  // a bus_clk edge and the answer register never sees its inputs change between edges
+  sf_sync u_filter_reset_sync (
+    .clock(bus_clock_root),
+    .reset_n(rst_n),
+    .data_in(soft_reset),
+    .data_out(soft_reset_synced)
+  );
+
+  // in scan mode the synchronizer shifts data, and the tester drives every reset from rst_n
+  assign filter_reset_n = rst_n && (scan_mode || !soft_reset_synced);
 
   sf_sync u_core_reset_sync (
     .clock(core_clk),

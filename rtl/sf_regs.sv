@@ -76,7 +76,9 @@ module sf_regs #(
   logic        write_take;
   logic        control_write;
   logic        inject_write;
+  logic        log_status_write;
   logic        log_clear;
+  logic        clear_refused;
   logic        counter_clear;
   logic [31:0] read_value;
   logic        address_known;
@@ -168,7 +170,9 @@ module sf_regs #(
       address_writable = 1'b1;
     end else if (request_address == AddressLogStatus) begin
       read_value[3:0] = log_count;
+      read_value[4] = clear_refused;
       read_value[31:16] = log_lost;
+      address_writable = 1'b1;
     end else if (request_address[5:3] == AddressLog[5:3]) begin
       if (4'(request_address[2:0]) < log_count) begin
         read_value = log_entry[request_address[2:0]];
@@ -202,7 +206,6 @@ module sf_regs #(
 
   assign control_write = write_take && request_address == AddressControl;
   assign inject_write = write_take && request_address == AddressInject;
-  assign log_clear = control_write && request_data[16];
   assign counter_clear = control_write && request_data[17];
 
   always_ff @(posedge clock or negedge reset_n) begin
@@ -210,8 +213,10 @@ module sf_regs #(
       filter_enable <= 1'b0;
     end else if (late_response || bist_start) begin
       filter_enable <= 1'b0;
-    end else if (control_write) begin
-      filter_enable <= request_data[0];
+    end else if (control_write && !request_data[0]) begin
+      filter_enable <= 1'b0;
+    end else if (control_write && request_data[3]) begin
+      filter_enable <= 1'b1;
     end
   end
 
@@ -295,13 +300,28 @@ module sf_regs #(
   // late responses and BIST failures wait in a flag while the lookup logs, so no error of a busy
   // cycle is lost
 
+  // a clear is a write of LOG_STATUS that acts only if it still matches, so an error logged after
+  // software read the log is never wiped unread
+  assign log_status_write = write_take && request_address == AddressLogStatus;
+  assign log_clear = log_status_write && request_data == {log_lost, 11'd0, clear_refused, log_count};
+
+  // clear_refused tells software whether its last write of LOG_STATUS was refused: a write that
+  // does not match sets it, one that empties the log clears it, and so does every reset
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      clear_refused <= 1'b0;
+    end else if (log_status_write) begin
+      clear_refused <= !log_clear;
+    end
+  end
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       late_pending <= 1'b0;
       bist_pending <= 1'b0;
     end else begin
-      late_pending <= !log_clear && (late_response || (late_pending && log_valid));
-      bist_pending <= !log_clear && (bist_failure || (bist_pending && (log_valid || late_pending)));
+      late_pending <= late_response || (late_pending && log_valid);
+      bist_pending <= bist_failure || (bist_pending && (log_valid || late_pending));
     end
   end
 
@@ -315,14 +335,14 @@ module sf_regs #(
     end
   end
 
-  assign log_event = !log_clear && (log_valid || late_pending || bist_pending);
+  assign log_event = log_valid || late_pending || bist_pending;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       log_count <= '0;
       log_lost <= '0;
     end else if (log_clear) begin
-      log_count <= '0;
+      log_count <= {3'd0, log_event};
       log_lost <= '0;
     end else if (log_event) begin
       if (log_count != 4'(LogDepth)) begin
@@ -335,12 +355,14 @@ module sf_regs #(
 
   // entries at or above log_count read as zero, so they need no reset
   for (genvar i = 0; i < LogDepth; i++) begin : gen_log
+    localparam bit First = i == 0;
     logic        entry_clock;
     logic [31:0] entry;
 
+    // a clear that meets an event writes the event into entry 0
     sf_clock_gate u_gate (
       .clock(clock),
-      .enable(log_event && log_count == 4'(i)),
+      .enable(log_event && (log_count == 4'(i) || (First && log_clear))),
       .test_enable(scan_mode),
       .gated_clock(entry_clock)
     );

@@ -427,6 +427,148 @@ package sf_reference;
 
   endclass
 
+  // register block: CONTROL fields and the error log
+  class register_model;
+
+    bit          filter_enable;
+    bit          scrub_enable;
+    logic [3:0]  scrub_rate;
+    logic [6:0]  irq_enable;
+    bit          clear_refused;
+
+    // every error since the last clear in arrival order, of which the log keeps the first eight
+    int          log_source [$];
+    int          log_macro [$];
+    int          log_set [$];
+
+    function new();
+      reset();
+    endfunction
+
+    function void reset();
+      filter_enable = 0;
+      scrub_enable = 0;
+      scrub_rate = '0;
+      irq_enable = '0;
+      clear_refused = 0;
+      log_empty();
+    endfunction
+
+    function register_model copy();
+      register_model m;
+      m = new();
+      m.filter_enable = filter_enable;
+      m.scrub_enable = scrub_enable;
+      m.scrub_rate = scrub_rate;
+      m.irq_enable = irq_enable;
+      m.clear_refused = clear_refused;
+      m.log_source = log_source;
+      m.log_macro = log_macro;
+      m.log_set = log_set;
+      return m;
+    endfunction
+
+    // a written 1 sets filter_enable only together with filter_set
+    function void control_write(logic [31:0] value);
+      if (!value[0])
+        filter_enable = 0;
+      else if (value[3])
+        filter_enable = 1;
+      scrub_enable = value[1];
+      scrub_rate = value[7:4];
+      irq_enable = value[14:8];
+    endfunction
+
+    function logic [31:0] control_read();
+      return {17'd0, irq_enable, scrub_rate, 2'b00, scrub_enable, filter_enable};
+    endfunction
+
+    function void late_response();
+      filter_enable = 0;
+      log_add(5, 0, 0);
+    endfunction
+
+    function void log_empty();
+      log_source.delete();
+      log_macro.delete();
+      log_set.delete();
+    endfunction
+
+    function void log_add(int source, int macro, int s);
+      log_source.push_back(source);
+      log_macro.push_back(macro);
+      log_set.push_back(s);
+    endfunction
+
+    function int log_count();
+      return log_source.size() > 8 ? 8 : log_source.size();
+    endfunction
+
+    function int log_lost();
+      int lost;
+      lost = log_source.size() - 8;
+      if (lost < 0)
+        return 0;
+      return lost > 16'hFFFF ? 16'hFFFF : lost;
+    endfunction
+
+    function logic [31:0] log_status();
+      return {16'(log_lost()), 11'd0, clear_refused, 4'(log_count())};
+    endfunction
+
+    // a LOG_STATUS write empties the log only if it carries the register's value, bit 4 included,
+    // and clear_refused keeps which of the two it was
+    function bit log_status_write(logic [31:0] value);
+      if (value != log_status()) begin
+        clear_refused = 1;
+        return 0;
+      end
+      log_empty();
+      clear_refused = 0;
+      return 1;
+    endfunction
+
+    // source, macro and set of entry k, as the register shows them
+    function logic [15:0] log_entry(int k);
+      if (k >= log_count())
+        return '0;
+      return {4'(log_source[k]), 4'(log_macro[k]), 8'(log_set[k])};
+    endfunction
+
+    function string show_log();
+      string text;
+      text = $sformatf("%0d entries, %0d lost, clear_refused %0d:", log_count(), log_lost(), clear_refused);
+      for (int k = 0; k < log_count(); k++)
+        text = {text, $sformatf(" %04h", log_entry(k))};
+      return text;
+    endfunction
+
+  endclass
+
+  typedef struct {
+    int source;
+    int macro;
+    int s;
+  } log_event_t;
+
+  // outcomes of a LOG_STATUS write of value against a run of events, with the clear before any one
+  // of them or after all. An event of the clearing cycle enters the emptied log.
+  function automatic void clear_outcomes(register_model previous, logic [31:0] value, log_event_t events [$],
+                                         ref register_model outcomes [$]);
+    for (int k = 0; k <= events.size(); k++) begin
+      register_model m;
+      m = previous.copy();
+      for (int e = 0; e < events.size(); e++) begin
+        if (e == k)
+          void'(m.log_status_write(value));
+        m.log_add(events[e].source, events[e].macro, events[e].s);
+      end
+      if (k == events.size())
+        void'(m.log_status_write(value));
+      outcomes.push_back(m);
+    end
+  endfunction
+
   // caches, castout buffers and memory
   class system_model;
 
