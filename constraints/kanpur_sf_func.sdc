@@ -74,6 +74,10 @@ set_false_path -hold -to [get_pins *u_response_fifo?u_read_gray_sync?first_stage
 # takes every change.
 set_max_delay 7.5 -ignore_clock_latency -to [get_pins *u_late_sync?first_stage*/D]
 set_false_path -hold -to [get_pins *u_late_sync?first_stage*/D]
+# The synchronized filter reset asserts the core reset synchronizer at once, just after a bus_clk
+# edge, and the core leaves reset through the synchronizer's two stages.
+set_max_delay 7.5 -ignore_clock_latency -from [get_cells *u_filter_reset_sync?data_out*] -to [get_pins *u_core_reset_sync?*/RESET_B]
+set_false_path -hold -from [get_cells *u_filter_reset_sync?data_out*] -to [get_pins *u_core_reset_sync?*/RESET_B]
 
 # core to bus
 # Response FIFO write pointer, Gray coded, into the bus domain.
@@ -93,16 +97,18 @@ set_false_path -hold -to [get_pins *u_open_sync?first_stage*/D]
 # Request level of the four-phase handshake into its synchronizer.
 set_max_delay 7.5 -ignore_clock_latency -to [get_pins *u_request_sync?first_stage*/D]
 set_false_path -hold -to [get_pins *u_request_sync?first_stage*/D]
-# Address, direction and write data change no later than the request and hold until the frame ends.
+# Address, direction and write data change no later than the request and hold until spi_cs_n
+# rises, which for a write frame comes after bit 48, eight spi_sck periods after the request.
 set_max_delay 7.5 -ignore_clock_latency -from [get_cells *u_shift?*] -to [get_clocks core_clk]
 set_false_path -hold -from [get_cells *u_shift?*] -to [get_clocks core_clk]
 # bist_run is a static control into its synchronizer. The core sequences the BIST entry and exit.
 set_max_delay 7.5 -ignore_clock_latency -to [get_pins *u_run_sync?first_stage*/D]
 set_false_path -hold -to [get_pins *u_run_sync?first_stage*/D]
-# The filter reset asserts the core and bus reset synchronizers at once and leaves them through
-# their own two stages.
-set_max_delay 7.5 -ignore_clock_latency -from [get_cells *u_test?soft_reset*] -to [get_pins {*u_core_reset_sync?*/RESET_B *u_bus_reset_sync?*/RESET_B}]
-set_false_path -hold -from [get_cells *u_test?soft_reset*] -to [get_pins {*u_core_reset_sync?*/RESET_B *u_bus_reset_sync?*/RESET_B}]
+
+# spi to bus
+# Filter reset level into its synchronizer. It holds for many bus cycles.
+set_max_delay 7.5 -ignore_clock_latency -to [get_pins *u_filter_reset_sync?first_stage*/D]
+set_false_path -hold -to [get_pins *u_filter_reset_sync?first_stage*/D]
 
 # core to spi
 # Acknowledge level of the handshake into its synchronizer.

@@ -236,6 +236,13 @@ crossing by its source registers.
      - ``u_late_sync``
      - It changes at most once a bus cycle (20 ns), and the core takes every
        change.
+   * - synchronized filter reset
+     - ``bus_clk``
+     - reset inputs of ``u_core_reset_sync``
+     - Asserted just after a ``bus_clk`` edge, at the instant the bus domain
+       is cleared, and released through the two synchronizer stages. Case
+       analysis removes the path in ``shift``, so this bound is left out
+       there.
    * - SPI request
      - ``spi_sck``
      - ``u_request_sync``
@@ -243,17 +250,19 @@ crossing by its source registers.
    * - SPI address, direction and write data
      - ``u_shift`` registers
      - ``core_clk``
-     - They change no later than the request and hold until the frame ends.
-       The core uses them two core cycles after its synchronizer first sees
-       the request.
+     - They change no later than the request and hold until ``spi_cs_n``
+       rises, which for a write frame comes after bit 48, at least eight
+       ``spi_sck`` periods after the request. The core uses them two core
+       cycles after its synchronizer first sees the request.
    * - ``bist_run``
      - ``spi_sck``
      - ``u_run_sync``
      - Static control. The core sequences the BIST entry and exit.
    * - filter reset
      - ``u_test/soft_reset``
-     - reset inputs of ``u_core_reset_sync`` and ``u_bus_reset_sync``
-     - Asserted at once, released through the two synchronizer stages.
+     - ``u_filter_reset_sync``
+     - Level held for at least one frame, into a two-flop synchronizer on the
+       bus clock.
    * - SPI acknowledge
      - ``core_clk``
      - ``u_acknowledge_sync``
@@ -276,8 +285,8 @@ crossing by its source registers.
      - Static. Outside scan mode it reaches only the write of the ``TEST``
        register. It is held at 1 in ``shift``, where it has no bound.
 
-All of these exceptions apply in every mode, except the one on ``test_mode``,
-which is left out of ``shift``. In ``shift`` the FIFO crossings lie between
+All of these exceptions apply in every mode, except those on ``test_mode``
+and on the synchronized filter reset, which are left out of ``shift``. In ``shift`` the FIFO crossings lie between
 ``core_clk`` and ``core_clk_bus_root``. The registers shift through their
 scan inputs there, and the bounds on their functional inputs are kept.
 
@@ -305,14 +314,17 @@ entries.
      - ``rst_n``
      - Reset bypass of scan mode.
    * - ``[[crossing]]`` reset, ``func`` and ``bist``
-     - ``rst_n`` into the three reset synchronizers
+     - ``rst_n`` into the four reset synchronizers
      - Chip reset.
    * - ``[[crossing]]`` other
      - ``rst_n`` into ``sf_test_ctrl`` and the SPI shift logic
      - Released while ``spi_sck`` is low and the frame reset still holds.
+   * - ``[[crossing]]`` synchroniser
+     - ``soft_reset`` into ``u_filter_reset_sync``
+     - Filter reset level, taken into the bus domain.
    * - ``[[crossing]]`` reset
-     - ``soft_reset``
-     - Filter reset.
+     - ``u_filter_reset_sync`` output into ``u_core_reset_sync``
+     - Filter reset, asserted in the core as the bus domain is cleared.
    * - ``[[crossing]]`` synchroniser
      - FIFO pointers, ``core_open``, late-response toggle, SPI request and
        acknowledge, ``bist_run``

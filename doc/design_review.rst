@@ -405,3 +405,49 @@ were found sound. The runs named here are recorded in ``runs/``.
      - ``make mask-list``, and ``make mask-list-case``, which must fail on
        the 1.0 and 1.1 streams.
 
+
+Release 1.4
+-----------
+
+Two faults at crossings were found in the released design (1.0 to 1.3).
+Zero-delay RTL simulation shows neither, because it clears every bit of a
+reset in the same instant. Release 1.4 mends both and is laid out anew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - The filter reset cleared the bus-domain registers at the instant
+       ``soft_reset`` rose, at any phase of ``bus_clk``. The answer register
+       and the records, which only the chip reset clears, take their inputs
+       from those registers, so an answer captured within the window could
+       mix the core's answer and the retry answer: an INVAL of a shared
+       line could go out with no snoop and no retry. The sign-off crossing
+       entry of ``soft_reset`` had no ``to``, so every path from it was
+       taken as listed.
+     - serious
+     - ``soft_reset`` enters the bus domain through a two-flop synchronizer,
+       and both domains are cleared from its output, just after a
+       ``bus_clk`` edge, so both FIFO sides still clear together. The
+       crossing entries name their targets.
+     - ``+test=filterreset`` (filter resets swept over every phase of
+       ``bus_clk`` under traffic) with the answer-register probe of
+       ``make filter-reset``, which fails on the old reset; sign-off
+       ``crossings``.
+   * - X2
+     - The SPI address, direction and write data were said to hold while the
+       handshake runs, but ``spi_cs_n`` high clears them at once, and a
+       write frame ending 15 to 25 ns after bit 40 ends inside the core's
+       take cycle, so part of a word could be written to another register.
+     - serious
+     - A write frame that reaches bit 40 runs to bit 48, so the words hold
+       for at least eight ``spi_sck`` periods after the request. The crossing
+       reason and the constraints say so.
+     - Kanpur-SF interface document, SPI frame; sign-off ``crossings``
+       (reason only, as the check does not judge data stability).

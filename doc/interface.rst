@@ -491,7 +491,8 @@ counts its bank and backup errors in 0x27 and 0x28.
 
 A write to ``TEST`` takes effect at the rising edge of bit 40 and is always
 acknowledged. ``soft_reset`` written while scan mode is active stays clear
-and reads back 0.
+and reads back 0. The filter reset acts from the second or third ``bus_clk``
+edge after bit 40, so ``bus_clk`` must run while ``soft_reset`` is set.
 
 Changes from releases 1.0 and 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -603,6 +604,10 @@ Requests that meet
      - both sides of the FIFO are cleared together and the answer stage
        answers alone the tenures that were in flight; the first tenure after
        ``rdy`` is looked up normally
+   * - filter reset against an answer due at the next ``bus_clk`` edge
+     - the answer goes out whole: the one that the core gave if the reset
+       reaches the bus domain after that edge, else the one that the bus
+       receiver gives alone
    * - SPI access during a filter reset
      - a core register returns the error status and nothing changes; ``TEST``
        works

@@ -528,7 +528,10 @@ tenures sampled during the reset have no record. Retry is the only answer that
 is safe for every tenure without a record: an INVAL sampled in the reset may
 follow another master's kill of its line, and an unfiltered answer would let
 it complete. Through a filter reset the answer stage goes on answering alone,
-on ``bus_clk`` edges only.
+on ``bus_clk`` edges only. The filter reset enters the bus domain through a
+two-flop synchronizer on ``bus_clk``, so the registers that it clears there
+change just after a ``bus_clk`` edge, and the inputs of the answer register
+and of the records never change inside the capture window of an edge.
 
 A coherent tenure is written into the FIFO only while the core is open
 (``core_open``, synchronized into the bus domain) and the FIFO has room. The
@@ -679,17 +682,23 @@ Resets
    * - filter reset
      - ``soft_reset`` bit, set and cleared by two SPI frames
      - the core domain and the bus domain together, with both sides of both
-       FIFOs; the answer stage and the ``spi_sck`` domain go on
-     - 2 ``bus_clk`` periods, always met, since two frames are at least
-       48 ``spi_sck`` periods apart
+       FIFOs, from the second or third ``bus_clk`` edge after ``soft_reset``
+       rises; the answer stage and the ``spi_sck`` domain go on
+     - 2 ``bus_clk`` periods (40 ns) with ``bus_clk`` running, always met,
+       since two frames are at least 48 ``spi_sck`` periods apart
    * - frame reset
      - ``spi_cs_n`` high
      - the SPI shift logic
      - one ``spi_sck`` period (50 ns) between frames
 
-The minimum lengths cover every synchronizer and handshake: each reset is
-asserted asynchronously, so the pipelines and FIFOs clear at once, and the
+The minimum lengths cover every synchronizer and handshake. The chip reset is
+asserted asynchronously, so the pipelines and FIFOs clear at once, and its
 length only has to span the two release edges of the slowest running clock.
+The filter reset is first taken into the bus domain by a two-flop synchronizer
+(``u_filter_reset_sync``) and then asserted in the core and bus domains at the
+same instant, just after a ``bus_clk`` edge, to avoid a clear between edges
+of ``bus_clk`` in registers that feed the answer stage, which only the chip
+reset clears. Its length spans the synchronizer's entry and the release edges.
 The core and bus domains are never reset one without the other, because each
 FIFO has a pointer in each domain. In scan mode every domain reset is taken from ``rst_n``
 directly, past its synchronizer, so that the tester controls it.

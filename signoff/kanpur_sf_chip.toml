@@ -56,8 +56,8 @@ reason = "in scan mode every domain reset is taken from rst_n past its synchroni
 scheme = "reset"
 modes = ["func", "bist"]
 from = ["rst_n"]
-to = ["u_core.u_core_reset_sync.*", "u_core.u_bus_reset_sync.*", "u_core.u_answer_reset_sync.*"]
-reason = "chip reset, asserted at once and released in each domain through its own two-flop synchronizer"
+to = ["u_core.u_core_reset_sync.*", "u_core.u_bus_reset_sync.*", "u_core.u_answer_reset_sync.*", "u_core.u_filter_reset_sync.*"]
+reason = "chip reset, asserted at once and released in each domain through its own two-flop synchronizer; it also clears the filter reset synchronizer"
 
 [[crossing]]
 scheme = "other"
@@ -66,9 +66,16 @@ to = ["u_core.u_test.*", "u_core.u_spi.u_shift.*"]
 reason = "the spi_sck domain is released directly, because rst_n must rise while spi_cs_n is high and spi_sck is then low, with the shift logic still held by the frame reset"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["u_core.u_test.soft_reset"]
-reason = "filter reset, asserted at once in the core and bus domains and released through their reset synchronizers"
+to = ["u_core.u_filter_reset_sync.*"]
+reason = "filter reset level, taken into the bus domain by its own two-flop synchronizer, whose output clears the bus domain just after a bus_clk edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_filter_reset_sync.data_out"]
+to = ["u_core.u_core_reset_sync.*"]
+reason = "synchronized filter reset, asserting the core reset synchronizer at the instant the bus domain is cleared, so both FIFO sides clear together, and released through the synchronizer's two stages"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -88,7 +95,7 @@ reason = "FIFO words, read only after the synchronized write pointer shows them"
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_spi.u_shift.*", "u_core.u_spi.u_regs.acknowledge_*"]
-reason = "SPI address, write data and read data, held while the request and acknowledge handshake runs"
+reason = "SPI address, direction and write data, which hold until spi_cs_n rises, after bit 48 for a write frame and so at least eight spi_sck periods after the request; read data, held from the acknowledge until the next request"
 
 [[crossing]]
 scheme = "static"
