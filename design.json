@@ -68,7 +68,8 @@
       "+test=bist",
       "+test=phases",
       "+test=directed",
-      "+test=errorlog"
+      "+test=errorlog",
+      "+test=filterreset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -525,8 +525,10 @@ module kanpur_sf_tb;
       early = disturb_kind == DISTURB_BIST;
       if (disturb_kind == DISTURB_FILTER) begin
         e7 = edge_time[(f.cycle + 7) % 64];
-        closed_rule = disturb_time <= e7 + 0.5;
-        exact_ok = disturb_time >= e7 - 0.5;
+        // the reset clears the bus domain just after the second or third bus_clk edge after
+        // soft_reset rises, so the answer loaded at the third edge may be either one
+        closed_rule = e7 >= disturb_time + 2 * bus_period - 0.5;
+        exact_ok = e7 <= disturb_time + 3 * bus_period + 0.5;
       end else
         closed_rule = 1;
     end
@@ -2635,6 +2637,149 @@ module kanpur_sf_tb;
     check_log("error log cases");
   endtask
 
+  // filter resets across the bus clock phases
+
+  function automatic logic [26:0] shared_line(input int j);
+    return line_of(tag_base + 19'h05000, 8'hC0 + 8'(j));
+  endfunction
+
+  // P(j mod 4) and then P(j + 2 mod 4) read line j, and the second READ snoops the first reader alone
+  task automatic share_lines(input string what);
+    int first [10];
+    int second [10];
+    for (int j = 0; j < 10; j++) begin
+      send(make(j % 4, TT_READ, shared_line(j), 0), first[j]);
+      send(make((j + 2) % 4, TT_READ, shared_line(j), 1), second[j]);
+    end
+    repeat (40) @(posedge bus_clk);
+    for (int j = 0; j < 10; j++)
+      expect_that(result.exists(second[j]) && result[second[j]].retry_n &&
+                  result[second[j]].snoop == 4'(1 << (j % 4)),
+                  $sformatf("%s: the second READ of line %0d snoops P%0d alone", what, j, j % 4));
+  endtask
+
+  // Ten tenures to the shared lines have their answers loaded on the edges around the rise of
+  // soft_reset, which comes phase ns after a bus_clk edge. Each one's filtered answer differs from
+  // the answer given alone, so an answer made of both would show.
+  task automatic filter_reset_at(input realtime phase, inout int visible, inout int filtered,
+                                 inout int alone);
+    tenure_t t [10];
+    answer_t predicted [10];
+    answer_t given_alone [$];
+    bit differs [10];
+    realtime e7 [10];
+    int id [10];
+    int cycle;
+    int seen;
+    int filtered_after;
+    int alone_after;
+    realtime rise;
+    realtime released;
+    logic [7:0] status;
+
+    share_lines($sformatf("before the filter reset at %0.1f ns", phase));
+
+    // INVALs from a sharer, READs from the third processor and from a non-caching master
+    for (int j = 0; j < 10; j++) begin
+      case (j % 4)
+        0, 2:    t[j] = make(j % 4, TT_INVAL, shared_line(j), 0);
+        1:       t[j] = make((j + 1) % 4, TT_READ, shared_line(j), 1);
+        default: t[j] = make(5, TT_READ, shared_line(j), 0);
+      endcase
+      predicted[j] = directory.filtered(t[j]);
+      given_alone.delete();
+      add_closed(t[j], 0, given_alone);
+      differs[j] = 1;
+      foreach (given_alone[i])
+        if (given_alone[i] == predicted[j])
+          differs[j] = 0;
+    end
+
+    cycle = bus_cycle + 120;
+    rise = edge_of(cycle + 11) + phase;
+    seen = 0;
+    for (int j = 0; j < 10; j++) begin
+      e7[j] = edge_of(cycle + j + 7);
+      if (differs[j] && e7[j] > rise - 0.5 && e7[j] <= rise + 3 * bus_period + 0.5)
+        seen++;
+    end
+    if (seen < 3)
+      report($sformatf("filter reset at %0.1f ns: only %0d answers due on the edges after the rise %s", phase, seen,
+                       "differ from the answer given alone"));
+    visible += seen;
+
+    fork
+      begin
+        #(rise - 79 * spi_half - $realtime);
+        spi_write(REG_TEST, 32'h1, status, DISTURB_FILTER);
+        if (status !== STATUS_OK)
+          report($sformatf("TEST write status %02h", status));
+        if (disturb_time < rise - 0.01 || disturb_time > rise + 0.01)
+          report($sformatf("soft_reset rose at %0t, %0t away from its aim", disturb_time, disturb_time - rise));
+        spi_write(REG_TEST, 32'h0, status);
+        if (status !== STATUS_OK)
+          report($sformatf("TEST write status %02h", status));
+      end
+      begin
+        while (bus_cycle < cycle - 1)
+          @(posedge bus_clk);
+        for (int j = 0; j < 10; j++)
+          send(t[j], id[j]);
+      end
+    join
+    released = last_bit40;
+    mark_release(released);
+    first_access_after("a filter reset");
+
+    // the scoreboard has judged every answer, and this only counts which kind each one was
+    filtered_after = 0;
+    alone_after = 0;
+    for (int j = 0; j < 10; j++)
+      if (e7[j] > rise && result.exists(id[j])) begin
+        if (differs[j] && result[id[j]] == predicted[j])
+          filtered_after++;
+        else
+          alone_after++;
+      end
+    $display("filter reset at %4.1f ns after a bus_clk edge: answers loaded after the rise %0d filtered, %0d alone",
+             phase, filtered_after, alone_after);
+    filtered += filtered_after;
+    alone += alone_after;
+
+    wait_ready(released);
+    invalidate_and_enable(FILTER_ENABLE | FILTER_SET, 1);
+  endtask
+
+  task automatic test_filterreset();
+    int visible;
+    int filtered;
+    int alone;
+    bring_up();
+    use_pools(8, 6, 25);
+    traffic_profile = PROFILE_MIX;
+    traffic_load = 100;
+    allow_faults = 0;
+    write_rate = 10;
+    traffic_on = 1;
+    set_control(FILTER_ENABLE | FILTER_SET);
+    repeat (100) @(posedge bus_clk);
+
+    // 40 steps of 0.5 ns, 0.2 ns off the edges, cover the 20 ns bus period twice
+    visible = 0;
+    filtered = 0;
+    alone = 0;
+    for (int k = 0; k < 40; k++)
+      filter_reset_at(0.5 * k + 0.2, visible, filtered, alone);
+    $display("filter resets: 40 rises of soft_reset from 0.2 to 19.7 ns after a bus_clk edge");
+    $display("filter resets: %0d answers due near them differ from the answer given alone", visible);
+    $display("filter resets: answers loaded after the rise, %0d filtered and %0d alone", filtered, alone);
+
+    share_lines("after the last filter reset");
+    drain();
+    check_log_clean("after the filter resets");
+    expect_register(REG_STATUS, 32'h70F, 32'h007, "after the filter resets");
+  endtask
+
   // set every bench variable here, because gate runs fill the others with random values
   function automatic void clear_bench();
     error_count = 0;
@@ -2712,6 +2857,7 @@ module kanpur_sf_tb;
       "phases":    test_phases();
       "directed":  test_directed();
       "errorlog":  test_errorlog();
+      "filterreset": test_filterreset();
       default:     report($sformatf("unknown test %s", test_name));
     endcase
 

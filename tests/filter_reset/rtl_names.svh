@@ -1,0 +1,13 @@
+`define FILTER_RESET_CORE          kanpur_sf_tb.dut.u_core
+`define FILTER_RESET_RX            `FILTER_RESET_CORE.u_bus_rx
+`define FILTER_RESET_CHIP_RESET_N  `FILTER_RESET_CORE.rst_n
+`define FILTER_RESET_SOFT_RESET    `FILTER_RESET_CORE.soft_reset
+`define FILTER_RESET_BUS_CLOCK     `FILTER_RESET_RX.bus_clock
+`define FILTER_RESET_BUS_RESET_N   `FILTER_RESET_RX.bus_reset_n
+`define FILTER_RESET_DUE_FILLED    `FILTER_RESET_RX.due_filled
+`define FILTER_RESET_DUE_RESPONSE  `FILTER_RESET_RX.due_response
+`define FILTER_RESET_DUE_ANSWER    `FILTER_RESET_RX.due_answer
+`define FILTER_RESET_TENURE_FULL   `FILTER_RESET_RX.tenure_full
+`define FILTER_RESET_SEQUENCE      `FILTER_RESET_RX.sequence_number
+`define FILTER_RESET_RECORD_WAIT   `FILTER_RESET_RX.record_wait
+`define FILTER_RESET_RECORD_FILLED `FILTER_RESET_RX.record_filled
