@@ -10,10 +10,6 @@ VIEWS_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_pattern
 VIEWS_CAPACITANCE_slow = 1.12
 VIEWS_CAPACITANCE_fast = 0.88
 
-# The views of 1.1, 1.2 and 1.3 are made again when these change, by content
-STAMP_INPUTS_views = flow/views.mk flow/views.tcl flow/views_check.tcl flow/views_libs.tcl flow/views_corner.tcl \
-  flow/views_read.py flow/pinout.tcl doc/pinout.csv
-
 VIEWS_ENV = env FLOW_DIR=$(FLOW_DIR) VIEWS_DIR=$(VIEWS_DIR)
 VIEWS_OPENROAD = $(FLOW_PIN) $(FLOW_TIME) openroad -exit -no_init -threads $(FLOW_THREADS)
 VIEWS_KLAYOUT = $(FLOW_PIN) $(FLOW_TIME) klayout -b

@@ -1,8 +1,7 @@
-LOG_CLEAR_SRC ?= build/eco/src
-LOG_CLEAR_RTL ?= $(LOG_CLEAR_SRC)/rtl
-LOG_CLEAR_TB ?= $(LOG_CLEAR_SRC)/tb
+LOG_CLEAR_RTL ?= rtl
+LOG_CLEAR_TB ?= tb
 LOG_CLEAR_DIR ?= build/log_clear
-LOG_CLEAR_NAMES ?= tests/log_clear/rtl_names.svh
+LOG_CLEAR_NAMES ?= tests/log_clear/rtl_names.svh tests/log_clear/refused_names.svh
 LOG_CLEAR_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 LOG_CLEAR_DESIGN ?= $(addprefix $(LOG_CLEAR_RTL)/,$(notdir $(shell python3 -c \
   "import json; print(' '.join(json.load(open('design.json'))['files']))")))
@@ -28,7 +27,7 @@ $(LOG_CLEAR_DIR)/cells.v:
 # written by OpenROAD).
 log-clear-probe: $(LOG_CLEAR_DIR)/cells.v
 	env time -f 'build %e s' verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  -Wno-MULTITOP -Wno-TIMESCALEMOD -DFUNCTIONAL --output-split 20000 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	  -Wno-MULTITOP -Wno-TIMESCALEMOD -DFUNCTIONAL --output-split 20000 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" \
 	  -Mdir $(LOG_CLEAR_DIR)/obj -o bench \
 	  $(LOG_CLEAR_MODELS) $(LOG_CLEAR_DESIGN) $(LOG_CLEAR_TB)/sf_reference.sv $(LOG_CLEAR_TB)/kanpur_sf_tb.sv \
 	  $(LOG_CLEAR_NAMES) tests/log_clear/log_clear_probe.sv \
