@@ -46,7 +46,7 @@ SIGNOFF_PIN = taskset -c $(SIGNOFF_CPUS)
 SIGNOFF_CHECK_JOBS ?= 3
 SIGNOFF_CHECKS = insertion-delay insertion-delay-case macro-pins macro-pins-case scan-shift scan-shift-case \
   four-state four-state-case electromigration electromigration-case clock-trunk clock-trunk-case views-case \
-  mutant-proofs log-clear bit4-mutants bit4-mutants-case filter-reset filter-reset-case
+  mutant-proofs log-clear bit4-mutants bit4-mutants-case filter-reset filter-reset-case filter-reset-clear filter-reset-clear-case
 
 signoff:
 	$(MAKE) gds views

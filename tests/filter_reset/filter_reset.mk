@@ -68,3 +68,24 @@ filter-reset-case: $(FILTER_RESET_DIR)/cells.v
 	else \
 	  echo "FILTER RESET CASE FAIL: the probe passed a filter reset asserted at once"; exit 1; \
 	fi
+
+# The clear of the filter reset, timed through the reset-to-output arcs from
+# the synchronizer to the answer register and the first record, on the views'
+# parasitics. Without those arcs no such path exists, and the check must fail.
+FILTER_RESET_CLEAR = env FLOW_DIR=$(FLOW_DIR) FLOW_THREADS=2 FLOW_SDC=constraints/kanpur_sf_func.sdc \
+  CLEAR_DB=$(FLOW_DIR)/final.odb SPEF_SLOW=$(VIEWS_DIR)/kanpur_sf_slow.spef SPEF_FAST=$(VIEWS_DIR)/kanpur_sf_fast.spef \
+  openroad -exit -no_init -threads 2 tests/filter_reset/clear_paths.tcl
+
+.PHONY: filter-reset-clear filter-reset-clear-case
+
+filter-reset-clear: $(FLOW_DIR)/final.odb $(VIEWS_DIR)/kanpur_sf_slow.spef $(VIEWS_DIR)/kanpur_sf_fast.spef
+	mkdir -p $(FILTER_RESET_DIR)
+	env CLEAR_ARCS=1 $(FILTER_RESET_CLEAR) > $(FILTER_RESET_DIR)/clear_paths.log 2>&1 \
+	  || (tail -30 $(FILTER_RESET_DIR)/clear_paths.log; exit 1)
+	grep 'slack\|^PASS\|endpoints' $(FILTER_RESET_DIR)/clear_paths.log
+
+filter-reset-clear-case: $(FLOW_DIR)/final.odb $(VIEWS_DIR)/kanpur_sf_slow.spef $(VIEWS_DIR)/kanpur_sf_fast.spef
+	mkdir -p $(FILTER_RESET_DIR)
+	if env CLEAR_ARCS=0 $(FILTER_RESET_CLEAR) > $(FILTER_RESET_DIR)/clear_paths_case.log 2>&1; then \
+	  echo "the clear path check passed without the reset-to-output arcs"; exit 1; fi
+	grep -m1 '^FAIL' $(FILTER_RESET_DIR)/clear_paths_case.log
