@@ -29,14 +29,14 @@ Stages
      - ``flow/groute.tcl``
      - ``cts.odb``
      - ``groute.odb``, ``groute_congestion.rpt``
-     - 15.8 minutes in run 012
+     - 19 minutes in run 018
    * - ``route``
      - ``flow/route.tcl``, ``flow/eco.tcl``, ``flow/extract.tcl``,
        ``flow/trunk.tcl``
      - ``groute.odb``
      - ``route.odb``, ``eco.odb``, ``route_drc.rpt``, ``eco_drc.rpt``,
        ``route.spef``, ``eco_1.spef``
-     - 47.6 minutes in run 012: routing, antenna rounds, extraction, one sizing round and its reroute
+     - 62 minutes in run 018: routing, antenna rounds, extraction, one repair round and its reroute
    * - ``finish``
      - ``flow/finish.tcl``
      - ``eco.odb``
@@ -301,9 +301,17 @@ reads. The slow and fast corners read the nominal SPEF with its capacitance
 scaled by 1.12 and 0.88. One round then repairs setup to a margin of 0.05 ns
 by sizing cells up, and by nothing else: no buffers, whose new nets would
 carry no parasitics in a session that reads SPEF (EST-0027), no pin swaps
-and no downsizing. Only resized cells may move in legalization. The nets on
-them lose their wires and are routed again from fresh guides, followed by up
-to three antenna rounds, and the wires are extracted and reported again.
+and no downsizing. The same round sizes the driver of every pin over its
+slew limit at the slow corner, the output pads aside, to the four-times
+buffer or inverter, since setup repair leaves a weak driver on a long wire
+alone while its paths have slack. It also moves each register that the tree
+builder hung on an upper tree net with more than 0.2 ns of clock slew at the
+slow corner to the nearest leaf buffer of its tree that drives fewer than
+eight cells, so that the register gets a sharp edge and the latency of the
+leaves. Only resized cells may move in legalization. The nets on them, and
+the clock nets that lose or gain a register, lose their wires and are routed
+again from fresh guides, followed by up to three antenna rounds, and the
+wires are extracted and reported again.
 The trunk step and the rerouting of nets that block a trunk stub follow, and
 the session writes ``eco.odb``, which the finishing stage reads.
 
@@ -366,9 +374,11 @@ merged GDS of the final database, before seal ring and fill.
 Results
 -------
 
-The figures of the clean-clone sign-off run 012 (152dd7a), which passed.
-Sign-off extracts the final database with OpenRCX and times each corner on
-its own, with 5% derates.
+The figures of run 018 (release 1.4), whose sign-off passed. Sign-off
+extracts the final database with OpenRCX and times each corner on its own,
+with 5% derates. The first database of that run failed sign-off on slew
+alone, and the repair round of the routing stage now mends what it found
+(see Repair on extracted wires).
 
 .. list-table::
    :header-rows: 1
@@ -378,17 +388,17 @@ its own, with 5% derates.
      - Flow's extraction after the repair round
      - Sign-off
    * - worst setup, slow corner
-     - +0.16 ns
-     - +0.05 ns
-     - +0.051 ns
+     - +0.09 ns
+     - +0.11 ns
+     - +0.112 ns
    * - TNS
      - 0
      - 0
      - 0
    * - worst hold
-     - +0.10 ns
-     - +0.07 ns
-     - +0.072 ns
+     - +0.08 ns
+     - +0.05 ns
+     - +0.045 ns
    * - overflow, detailed-routing markers
      - 0
      - 0
@@ -396,21 +406,22 @@ its own, with 5% derates.
    * - utilization, keep-out included
      - not measured
      -
-     - 60.3%
+     - 60.5%
    * - mean clock arrival, slow corner
      -
      -
-     - ``core_clk`` 2.53 ns, ``bus_clk`` 1.95 ns
+     - ``core_clk`` 2.52 ns, ``bus_clk`` 1.99 ns
    * - wire length
      -
      -
-     - 3.08 m
+     - 3.07 m
 
-Run times at 8 threads (run 012): floorplan, scan replacement, grid,
-placement, chains and tree about 3 minutes, global route 15.8, routing
-stage 47.6, finish 0.1, GDS 2.3. The sign-off run took about 25 minutes,
-most of it in DRC. The first whole sign-off (run 006) read -3.68 ns of
-setup and 138 DRC markers; runs/ gives each step from there.
+Run times at 8 threads (run 018): synthesis, floorplan, scan replacement,
+grid, placement, chains and tree about 6 minutes, global route 19, routing
+stage 42 (62 with the slew and clock-sink repair), finish 0.1, GDS 4. The
+sign-off run took 34 minutes at 7 jobs, most of it in DRC. The first whole
+sign-off (run 006) read -3.68 ns of setup and 138 DRC markers; runs/ gives
+each step from there.
 
 .. list-table::
    :header-rows: 1
@@ -424,12 +435,31 @@ setup and 138 DRC markers; runs/ gives each step from there.
    * - keep-out
      - 381.78 um square
 
+Release 1.4
+-----------
+
+Release 1.4 is a new layout, made by the stages above in ``build/flow`` from
+``rtl/``, which holds the changes of releases 1.1 and 1.3 and the filter
+reset synchronizer (Kanpur-SF design review, Release 1.4). The other mend of
+1.4, that a write frame which reaches bit 40 runs to bit 48, is a rule of the
+SPI frame (Kanpur-SF interface, SPI frame) and changes no logic. The layout
+has no spare cells. The figures under Results are those of the 1.4 layout
+(run 018).
+
+The sections on the 1.1 ECO, the 1.2 spare cells and the 1.3 metal-only
+change describe the stages of those releases. Their scripts, patches and
+sign-off configurations stay in the tree outside the Makefile, so they are
+part of neither the build nor CI. They run at commit 06978cd, where the
+stages above build the 1.0 database, and the ``make`` targets that these
+sections name are those of that commit. Taking a spare into use applies to
+the 1.2 base alone.
+
 Release 1.1 ECO
 ---------------
 
-Release 1.1 is made on the 1.0 final database as a functional ECO, and the
-1.0 stages above stay as they are. ``make eco-gds`` runs the steps below from
-``flow/eco1.mk`` in ``build/eco``, and each step saves its own database.
+Release 1.1 was made on the 1.0 final database as a functional ECO. ``make
+eco-gds`` runs the steps below from ``flow/eco1.mk`` in ``build/eco``, and
+each step saves its own database.
 
 #. ``eco-src``: ``rtl/`` and ``tb/`` are copied to ``build/eco/src`` and
    ``eco/release_1_1.patch`` is applied to the copy.
@@ -501,7 +531,7 @@ from 1.0 (runs/014).
 Release 1.2 spare cells
 -----------------------
 
-Release 1.2 keeps the 1.1 logic and adds spare cells to its base, so that a
+Release 1.2 kept the 1.1 logic and added spare cells to its base, so that a
 later fix of a few gates needs new metal and via masks only. ``make
 spares-route`` runs the steps from ``flow/spares.mk`` in ``build/spares`` on
 the 1.1 final database.
@@ -607,7 +637,7 @@ listed under Release 1.3 below.
 Release 1.3 metal-only change
 -----------------------------
 
-Release 1.3 adds ``LOG_STATUS`` bit 4, ``clear_refused`` (Kanpur-SF
+Release 1.3 added ``LOG_STATUS`` bit 4, ``clear_refused`` (Kanpur-SF
 specification, Error log), with spare cells alone on the 1.2 final database:
 no cell is added, removed, moved or resized, and only metal and via masks
 are made again. ``make eco2-route`` runs ``flow/eco2_patch.tcl`` and

@@ -438,8 +438,9 @@ reset in the same instant. Release 1.4 mends both and is laid out anew.
        crossing entries name their targets.
      - ``+test=filterreset`` (filter resets swept over every phase of
        ``bus_clk`` under traffic) with the answer-register probe of
-       ``make filter-reset``, which fails on the old reset; sign-off
-       ``crossings``.
+       ``make filter-reset``, which fails on the old reset; the clear's
+       timing through the reset-to-output arcs (``make
+       filter-reset-clear``); sign-off ``crossings``.
    * - X2
      - The SPI address, direction and write data were said to hold while the
        handshake runs, but ``spi_cs_n`` high clears them at once, and a

@@ -6,9 +6,9 @@ Kanpur-SF is delivered as one flat, sealed and filled layout of ``kanpur_sf``,
 southeast corner of the core for the total-dose monitor that is added at
 assembly. These notes give what a board, package or assembly needs beyond the
 Kanpur-SF specification, interface and floorplan documents. The figures come
-from the final database of the clean-clone run 012 (``build/flow/final.odb``)
+from the final database of run 018 (``build/flow/final.odb``, release 1.4)
 and from the views written from it, unless a table names another run. That
-database is signed off (SIGNOFF PASS, runs/012).
+database is signed off (SIGNOFF PASS, runs/018).
 
 Views
 -----
@@ -124,28 +124,28 @@ any of them passes.
    * - View
      - Reader
      - Checked
-     - Result on run 012
+     - Result on run 018
      - Spoiled copy, which fails
    * - ``kanpur_sf.gds``
      - KLayout
      - one top cell ``kanpur_sf``; layers over the keep-out listed
-     - 311 cells, 60 layers, extent 0 to 2,314 um
+     - 313 cells, 60 layers, extent 0 to 2,314 um
      - file cut at 50 MB
    * - ``kanpur_sf.cdl``
      - KLayout SPICE reader
      - circuit ``kanpur_sf`` with nets VDD, VSS, IOVDD and IOVSS
-     - 64 pins, 114,818 instances
+     - 64 pins, 114,997 instances
      - top circuit renamed
    * - ``kanpur_sf.v``
      - OpenROAD, with the cell LEFs and the slow Liberty
      - links as ``kanpur_sf``
-     - 42,021 instances, 38,891 nets, 60 ports
+     - 42,140 instances, 38,916 nets, 60 ports
      - one buffer given an unknown cell
    * - ``kanpur_sf_pwr.v``
      - OpenROAD, as above
      - links, and every supply pin that a cell's LEF declares is on one of
        the four supply nets
-     - 64 ports, supply pins of all 42,021 instances connected
+     - 64 ports, supply pins of all 42,140 instances connected
      - one ``VDD`` pin left open
    * - ``kanpur_sf.lef``
      - OpenROAD, with the technology LEF
@@ -380,22 +380,22 @@ through the abutted I/O cells, fillers and corner cells of the pad ring.
      - Result
    * - core power at the workload
      - about 91 mW, 76 mA a rail (estimate)
-     - 77.1 mW (run 012)
+     - 77.2 mW (run 018)
    * - static IR drop, VDD, at the workload
      - 1.6% (19 mV)
-     - 0.43% (5.16 mV) at (1312.76, 1130.67) (run 012)
+     - 0.42% (5.06 mV) at (1030.32, 865.11) (run 018)
    * - static IR drop, VSS, at the workload
      - 1.6% (19 mV)
-     - 0.63% (7.55 mV) at (684.24, 1731.24) (run 012)
+     - 0.64% (7.73 mV) at (709.68, 1731.24) (run 018)
    * - current in a core supply pad, 20 um strap
      - 16 mA (estimate)
-     - 13 to 16 mA at 1.25 times the workload, against 180 mA allowed
+     - 13 to 16 mA at 1.25 times the workload, against 180 mA allowed (run 012)
    * - highest current density, grid segment, 1.25 times the workload
      - 60% of the technology LEF's DC limit
-     - 46.8%, Metal1 rail (run 012)
+     - 49.7%, Metal1 rail (run 018)
    * - highest current density, via, 1.25 times the workload
      - 60% of the technology LEF's DC limit
-     - 11.5%, TopVia2 (run 012)
+     - 11.5%, TopVia2 (run 018)
 
 Board loads and timing at the pins
 ----------------------------------
@@ -496,8 +496,8 @@ the ``spi_sck`` domain.
    ``filter_set`` in the same write.
 
 Scan uses these pads. The chain order is written by the flow into
-``build/scan/chains.txt``. The chains hold 1,398, 1,397, 1,398 and 1,396
-flip-flops and one lockup latch each, as the Kanpur-SF scan document lists
+``build/scan/chains.txt``. The chains hold 1,398 flip-flops and one lockup
+latch each, as the Kanpur-SF scan document lists
 them, so N bits pass through every chain in 1,398 + N shift cycles.
 
 .. list-table::
@@ -537,13 +537,8 @@ During shift ``rst_n`` stays high and ``spi_sck`` low.
 Release 1.1
 -----------
 
-Release 1.1 changes two outcomes of the register block and is made as an ECO
-on the routed database of release 1.0. Nothing changes at the pins. The
-pinout, the ports of the abstract and of the timing models, the timing
-budgets, the modes, the scan chains and the clock tree are those of release
-1.0. ``make eco-views`` writes the views of the ECO's database with the same
-scripts into ``build/eco/flow/views/``. The figures in these notes are those
-of the release 1.0 database, and the ECO's database has its own sign-off.
+Release 1.1 changes two outcomes of the register block. Nothing changes at
+the pins.
 
 .. list-table:: Register changes
    :header-rows: 1
@@ -587,16 +582,7 @@ Release 1.3
 -----------
 
 Release 1.3 adds one status bit to the error log, so that software can tell
-whether its clear of the log was refused. Release 1.2 added spare cells to
-the base layers of 1.1 and changed no function (Kanpur-SF back end, Release
-1.2 spare cells). Release 1.3 is made from those spares on the 1.2
-database, and only the metal and via layers change. Nothing changes at the
-pins. The pinout, the ports of the abstract and of the timing models, the
-timing budgets, the modes, the scan chains and the clock tree are those of
-release 1.2, and so of 1.0. The flip-flop of the new bit is a spare
-flip-flop on no scan chain. ``make eco2-views`` writes the views of the 1.3
-database with the same scripts into ``build/eco2/flow/views/`` and fails if
-its pad list differs from ``doc/pinout.csv``.
+whether its clear of the log was refused. Nothing changes at the pins.
 
 .. list-table:: Register changes
    :header-rows: 1
@@ -636,21 +622,28 @@ count, with bit 4 at 0, is refused for as long as bit 4 reads 1, and every
 such write sets it again, so that software never empties the log after its
 first refused clear.
 
-The 1.3 database of run 017 is the 1.2 database with six spare cells taken
-into use and 17 nets routed again; no cell was added, removed, moved or
-resized, and its sign-off ended SIGNOFF PASS (30 checks). Its timing is that
-of 1.2: worst setup +0.066 ns (func and bist, slow corner), worst hold
-+0.072 ns (fast corner), and the new paths have at least 1.14 ns of setup
-and 0.36 ns of hold slack. The masks that change are Metal1 to Metal5 and
-Via1 to Via4 (with the metal fill of Metal2 to Metal5); every layer below
-Metal1 and the top metals stay as in 1.2 (``make mask-list``). ``make
-eco2-views`` writes the 1.3 views from this database, and their pinout equals
-``doc/pinout.csv``.
+Release 1.4
+-----------
+
+Release 1.4 mends two crossings and is laid out anew, with the function of
+release 1.3. The pinout and the ports of the abstract and of the timing
+models are those of the earlier releases (``make views`` fails if the pad
+list differs from ``doc/pinout.csv``), while the placement, the clock tree,
+the scan chains and the timing models are new.
+
+* The filter reset acts from the second or third ``bus_clk`` edge after
+  bit 40 of the frame that sets ``soft_reset``, in the core and bus domains
+  at once, so ``bus_clk`` must run while ``soft_reset`` is set. An answer due
+  before then goes out as the core gave it.
+* A write frame that reaches bit 40 runs to bit 48 (Kanpur-SF interface,
+  SPI frame).
+* The flip-flop of ``clear_refused`` is on a scan chain, and the four chains
+  hold 1,398 flip-flops each.
 
 Limitations
 -----------
 
-* The design is signed off by the project's sign-off (run 012); the own
+* The design is signed off by the project's sign-off (run 018); the own
   checks listed in the README stand beside it.
 * The kit's extraction rules have no maximum or minimum model. The corners'
   wire capacitance is scaled from the nominal model by the factors that
@@ -662,18 +655,9 @@ Limitations
 * The LVS netlist has been read back by KLayout's netlist reader only. It has
   not been compared with the GDS by the kit's LVS deck, and sign-off's LVS
   compares the GDS with the database instead.
-* The views come from the signed-off database of run 012. Its worst setup
-  slack is +0.051 ns at the slow corner, on a path inside the recovery
-  logic.
-* Release 1.1's views (``make eco-views``) come from the ECO database of
-  run 014, signed off with its release bars. Its worst setup slack is
-  +0.055 ns at the slow corner, and 138 of its new cells stand up to
-  29.5 um from the centre of their neighbours, where their pins could be
-  reached without moving a wire of 1.0.
-* Release 1.3's views (``make eco2-views``) come from the database of run
-  017. Its flip-flop ``clear_refused`` is a spare cell, named
-  ``spare_71_1812_dff2`` in the netlists, and it is on no scan chain: a scan
-  test neither loads nor observes it.
+* The views come from the signed-off database of run 018. Its worst setup
+  slack is +0.112 ns at the slow corner, and its worst hold slack +0.045 ns
+  at the fast corner.
 * With the 1.1 clear, software cannot always tell a refused clear from an
   accepted one followed by new errors, since both are acknowledged with the
   normal status and the count may come out equal. Comparing the entries that

@@ -13,13 +13,8 @@ Chains
 ------
 
 Each chain starts in the bus clock domain, passes one lockup latch and ends in
-the core domain. The figures below were counted on the final databases of
-run 014, ``build/flow/final.odb`` for release 1.0 and
-``build/eco/flow/final.odb`` for release 1.1, by tracing each chain from its
-scan input through the SCD and Q pins of its flip-flops, its lockup latch and
-the buffers on the way to its scan output. Both databases give the same
-chains, in the order of the chain list, because the ECO of release 1.1 adds no
-flip-flop.
+the core domain. The figures below are those of the chain list of run 018
+(release 1.4), which the scan shift simulation follows on the final database.
 
 .. list-table::
    :header-rows: 1
@@ -35,35 +30,33 @@ flip-flop.
      - ``bus_a[5]``
      - ``snp_en[0]``
      - 1,398
-     - 190
-     - 1,208
+     - 191
+     - 1,207
      - ``scan_lockup_0``
    * - 1
      - ``bus_a[6]``
      - ``snp_en[1]``
-     - 1,397
+     - 1,398
      - 190
-     - 1,207
+     - 1,208
      - ``scan_lockup_1``
    * - 2
      - ``bus_a[7]``
      - ``snp_en[2]``
      - 1,398
-     - 191
-     - 1,207
+     - 190
+     - 1,208
      - ``scan_lockup_2``
    * - 3
      - ``bus_a[8]``
      - ``snp_en[3]``
-     - 1,396
-     - 188
+     - 1,398
+     - 190
      - 1,208
      - ``scan_lockup_3``
 
-The four chains hold 5,589 of the 5,643 scan flip-flops. The other 54 are the
-``spi_sck`` flip-flops described below. The spare flip-flops that release 1.2
-adds to the base layers are on no chain, so the chains of release 1.2 have the
-lengths of release 1.1.
+The four chains hold 5,592 of the 5,646 scan flip-flops. The other 54 are the
+``spi_sck`` flip-flops described below.
 
 The stage writes the order of the chains to ``build/scan/chains.txt``. This
 list is the chain description for the tester and for the shift simulation. A

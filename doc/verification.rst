@@ -27,12 +27,14 @@ every bus input with ``bus_ts_n`` high.
 The SPI host runs mode 0 frames of 48 bits. ``spi_cs_n`` falls half a period
 before the first rising edge, ``spi_mosi`` changes on falling edges, and bit
 ``n`` of ``spi_miso`` is read just before rising edge ``n``. Frames are
-separated by one ``spi_sck`` period with ``spi_cs_n`` high.
+separated by one ``spi_sck`` period with ``spi_cs_n`` high. Every write that
+enables the filter carries ``filter_set``, and every log clear writes back
+the ``LOG_STATUS`` value that was read.
 
 Reference model
 ~~~~~~~~~~~~~~~
 
-``tb/sf_reference.sv`` holds the package ``sf_reference`` with two classes.
+``tb/sf_reference.sv`` holds the package ``sf_reference`` with three classes.
 
 .. list-table::
    :header-rows: 1
@@ -45,6 +47,10 @@ Reference model
        the bank and backup words that hold a planted error, the filtered
        answer, the directory update of every transfer type, the castout
        rules and the repair
+   * - ``register_model``
+     - the ``CONTROL`` fields with the rule for setting ``filter_enable``,
+       the error log in arrival order with its saturating lost count,
+       ``clear_refused`` and the ``LOG_STATUS`` value
    * - ``system_model``
      - the processors' instruction and data caches (256 sets, two ways,
        MESI state, tag and data version), one castout buffer per data cache,
@@ -109,9 +115,13 @@ The bench accepts more than one answer only in these cases.
      - the unfiltered answer, retry for INVAL and address parity errors,
        the inactive or unfiltered answer for a processor CASTOUT and the
        inactive answer for a non-coherent tenure
-   * - tenure sampled before a filter reset whose E7 edge follows the reset
-     - as while closed, and the exact answer too when the reset and E7 are
-       less than 0.5 ns apart
+   * - tenure sampled before ``soft_reset`` rises (bit 40 of the ``TEST``
+       write) and answered at an E7 edge after the rise
+     - the exact answer while E7 is no later than three ``bus_clk`` periods
+       and 0.5 ns after the rise, and the answers as while closed from two
+       periods less 0.5 ns after it. The synchronizer clears the bus domain
+       just after the second or third ``bus_clk`` edge after the rise, so the
+       answer loaded at the third edge may be either one.
    * - tenure sampled before a chip reset and answered after it
      - unfiltered (the hold)
    * - INVAL answered in the chip reset hold
@@ -172,8 +182,8 @@ Runs
 ----
 
 The time of each run is given as simulated time and as wall time of the
-Verilator build of the RTL with the kit's SRAM models. All eight runs take
-about 5 s together.
+Verilator build of the RTL with the kit's SRAM models. All ten runs take
+about 7 s together.
 
 .. list-table::
    :header-rows: 1
@@ -191,7 +201,7 @@ about 5 s together.
        passes, pending table empty, log entries of the three repairs,
        ``filter_enable`` still set, and the run prints
        ``FIGURE snoops_per_bus_clock``
-     - 102 us, 0.12 s
+     - 104 us, 0.11 s
    * - ``test=protocol``
      - 85% load from all masters over eight sets, every transfer type, both
        caches, ``_CO`` fills and castouts, INVAL conflicts, address parity
@@ -203,7 +213,7 @@ about 5 s together.
        ``irq_n`` high with interrupts disabled, the scrubber's repair of
        set 02 later than 850 us and within 1.5 ms after ``scrub_enable``
        (its third read, two to three intervals of 65,536 cycles)
-     - 1.6 ms, 1.3 s
+     - 1.6 ms, 1.24 s
    * - ``test=recovery``
      - planted errors: bank tag errors in five sets looked up in consecutive
        cycles, the first with a second error in its repair write and the
@@ -229,7 +239,7 @@ about 5 s together.
        directory left by the held-set stream, log source, macro and set of
        every error, error and repair counters, ``PENDING`` high-water mark
        and depth, scrub passes
-     - 649 us, 0.78 s
+     - 730 us, 0.58 s
    * - ``test=resets``
      - a tenure at every edge throughout, eight chip resets of 40 ns swept
        over the bus and core clock phases in 2.85 ns steps, four filter
@@ -242,7 +252,7 @@ about 5 s together.
        hold, no late response (empty log before each reset), ``rdy`` timing,
        ``TEST`` cleared by ``rst_n``, an aborted or reset write changes
        nothing, exact answers after every reopen
-     - 225 us, 0.42 s
+     - 223 us, 0.32 s
    * - ``test=registers``
      - every register read and written, unused addresses, read-only
        registers written, twelve frames back to back, counter writes,
@@ -251,11 +261,11 @@ about 5 s together.
        mode with ``test_mode`` high
      - reset values, field masks, status byte, ``PENDING_DEPTH``, counters
        ``0x20`` to ``0x29`` against the model, log order and overflow, ``irq_n``
-       against ``irq_enable`` and ``log_clear``, the lost count saturated at
+       against ``irq_enable`` and the log clear, the lost count saturated at
        65,535, ``soft_reset`` held off in scan mode, the response pads
        inactive in scan mode, where ``snp_en`` carries the chain ends and is
        not compared
-     - 1.7 ms, 2.1 s
+     - 1.7 ms, 1.84 s
    * - ``test=bist``
      - ``TEST.bist_run`` set during traffic and cleared during March C-,
        then set again with ``INJECT`` armed, ``BIST`` polled until done,
@@ -263,16 +273,38 @@ about 5 s together.
      - answers while closed, ``bist_done`` low after the abort, ``STATUS``
        during BIST, pass with no failing macro, ``INJECT`` disarmed by the
        clear, exact answers after each reopen
-     - 91 us, 0.12 s
+     - 91 us, 0.11 s
    * - ``test=phases``
      - full-rate mixed traffic for 2,000 cycles while the ``bus_clk`` phase
        slides by 0.125 ns every 100 cycles
      - every answer at E8, no late response
-     - 77 us, 0.13 s
+     - 79 us, 0.09 s
    * - ``test=directed``
      - the directed cases below
      - exact answers and the named conditions of each case
-     - 96 us, 0.08 s
+     - 106 us, 0.09 s
+   * - ``test=errorlog``
+     - the error log clears and ``CONTROL`` writes of Release 1.1 and
+       Release 1.3 below, with late responses made by stopping ``core_clk``
+     - the log, ``LOG_STATUS`` with ``clear_refused`` and ``filter_enable``
+       against the register model after every clear and write, and every
+       answer
+     - 2.3 ms, 2.16 s
+   * - ``test=filterreset``
+     - full-rate mixed traffic over eight sets and six tags, and 40 filter
+       resets with ``soft_reset`` rising 0.2 to 19.7 ns after a ``bus_clk``
+       edge in steps of 0.5 ns. Before each reset ten lines are read by two
+       processors each, and ten tenures to them (INVALs from a sharer, READs
+       from a third processor and from non-caching master 5) have their
+       answers loaded on the edges around the rise, each with a filtered
+       answer that differs from the one given alone.
+     - every answer at the pins, including the window for a filter reset
+       above, an SPI access right after each reset, the filter working again
+       after each reset (the second READ of each shared line snoops the
+       first reader alone), the error log empty at the end. The run prints
+       how many answers loaded after the rise were filtered and how many
+       given alone.
+     - 523 us, 0.73 s
 
 Coverage of the review cases and model findings
 -----------------------------------------------
@@ -401,6 +433,20 @@ findings give it.
        first error and P2's READ follows in the next cycle. P0's later RWITM
        must snoop P1 and P2. The pass is repeated three times at shifted
        phases.
+   * - X1
+     - ``filterreset``, ``make filter-reset``
+     - 40 filter resets over every phase of ``bus_clk`` in 0.5 ns steps,
+       each with answers that differ between the core and the answer stage
+       alone loaded on the edges around the rise. The pins show one of the
+       two whole answers in the window, and the probe of Release 1.4 shows
+       that no input of the answer register changes between ``bus_clk``
+       edges. ``make filter-reset-case`` fails the probe on a filter reset
+       asserted at once.
+   * - X2
+     - every run
+     - every write frame runs to bit 48, and the only shortened write frame
+       ends at bit 30, before its request. That the words hold through the
+       core's take cycle is not judged in simulation.
 
 Coverage and mutants
 --------------------
@@ -418,22 +464,33 @@ reason.
 
    * - Figure
      - Bar
-     - Result
+     - Release 1.0 RTL
+     - Release 1.3 RTL (run 017)
+     - Release 1.4 RTL
    * - lines covered
      - 90%
      - 98.3%
+     - 98.70% (1,135 of 1,150)
+     - 98.70% (1,135 of 1,150, run 018)
    * - branches covered
      - 90%
      - 97.4%
+     - 97.94% (381 of 389)
+     - 97.94% (381 of 389, run 018)
    * - mutants caught over all modules
      - 26 of 30
      - 30 of 30
+     - 30 of 30
+     - 30 of 30 (run 018)
    * - mutants caught in control logic
      - 14 of 20
      - 18 of 20
+     - 18 of 20
+     - 18 of 20 (run 018)
 
-Two mutants of the default draw survive, both in control logic. Both are
-proved to change no output, mutant 94 under one stated assumption.
+On the 1.0, 1.3 and 1.4 RTL two mutants of the default draw survive, both in
+control logic. Both are proved to change no output, mutant 94 under one
+stated assumption.
 
 .. list-table::
    :header-rows: 1
@@ -470,7 +527,7 @@ tests/mutant_proofs/prove.tcl`` runs all eight from the project root, writes
 ``build/mutant_proofs`` and ends with ``MUTANT PROOFS PASS`` when each case
 gives its expected result.
 
-.. list-table:: Results of ``prove.tcl``, one case at a time on one CPU
+.. list-table:: Results of ``prove.tcl`` on the release 1.0 RTL, one case at a time on one CPU
    :header-rows: 1
 
    * - Case
@@ -583,7 +640,10 @@ Not covered
 * A late response, and a response that reaches the answer stage only in the
   ``bus_clk`` cycle of its own E7, do not occur at the specified clocks,
   because the core side ends at most 86 ns after E0 against 95 ns. The
-  late-response paths of ``sf_bus_rx`` and log source 5 stay unexercised.
+  errorlog run makes late responses by stopping ``core_clk`` from an edge
+  after E0 until E8, which exercises the late-response path of ``sf_bus_rx``
+  and log source 5. No case aims at a response that arrives in the cycle of
+  its own E7.
 * ``bist_run`` changes only at bit 40 of a ``TEST`` write, and two such writes
   are at least 48 ``spi_sck`` periods (about 320 core cycles) apart. An
   abort therefore lands during March C- or after ``bist_done``, never in the
@@ -602,18 +662,15 @@ Not covered
 Release 1.1
 -----------
 
-Release 1.1 changes the error log clear and the setting of ``filter_enable``
-(Kanpur-SF interface, Registers). Its testbench and reference model are the
-1.0 files with the patch ``eco/release_1_1.patch`` applied, in the copy that
-``make eco-src`` writes to ``build/eco/src``. The reference model gains a
-register model: the ``CONTROL`` fields with the 1.1 rule for
-``filter_enable``, and the log in arrival order with its saturating lost count
-and the ``LOG_STATUS`` value. Every write that enables the filter in the
-other runs carries ``filter_set``, and every log clear writes back the
-``LOG_STATUS`` value that was read.
+Release 1.1 changed the error log clear and the setting of ``filter_enable``
+(Kanpur-SF interface, Registers). The RTL, the register model and the
+testbench in ``rtl/`` and ``tb/`` hold the change. ``eco/release_1_1.patch``
+keeps it as a patch on the 1.0 sources for the release's own ECO stage, which
+applies it to a copy in ``build/eco/src`` and runs at commit 06978cd
+(Kanpur-SF back end, Release 1.1 ECO).
 
 A late response does not occur at the specified clocks (Not covered). The
-1.1 bench makes one by stopping ``core_clk`` for a few bus cycles on its own
+bench makes one by stopping ``core_clk`` for a few bus cycles on its own
 grid of edges, so that a tenure's answer reaches the answer stage too late.
 The sign-off clock check still finds the specified periods in every run.
 
@@ -661,11 +718,8 @@ effect in ``sf_regs`` together with the lookup's log request, the waiting
 flags and the late response, counts the clears that met each kind of event
 in one core cycle, and fails when a required count is zero. The names that
 it reads are given per view: the RTL (``rtl_names.svh``) and a netlist written
-by OpenROAD (``flat_names.svh``). ``make eco-log-clear`` runs the errorlog run
-with the probe on the 1.1 RTL and on the ECO's final netlist, where it must
-pass, and on the 1.0 RTL and the 1.0 final netlist, where it must fail. On
-1.0 the write of ``LOG_STATUS`` is refused with the error status and the log
-is never emptied, so the first case already fails there.
+by OpenROAD (``flat_names.svh``). The checks that run it are described under
+Release 1.3, since they cover both releases.
 
 Two events of the table cannot be made from the pins: a BIST failure, for
 the reason given under Not covered, and log source 6, which needs four held
@@ -676,20 +730,20 @@ failure stays untested.
 Release 1.3
 -----------
 
-Release 1.3 adds ``clear_refused``, bit 4 of ``LOG_STATUS`` (Kanpur-SF
-interface, Registers). Its testbench and reference model are the 1.0 files
-with ``eco/release_1_1.patch`` and then ``eco/release_1_3.patch`` applied, in
-the copy that ``make eco2-src`` writes to ``build/eco2/src``. The register
-model keeps ``clear_refused``. A write of ``LOG_STATUS`` that differs from the
-model's value in any of the 32 bits sets it, one that empties the log clears
-it, and a chip or filter reset clears it. The bench compares ``LOG_STATUS``
-with the model in all 32 bits, bit 4 included, wherever it checks the log,
-and every clear in the other runs writes back the value that was read. The
+Release 1.3 added ``clear_refused``, bit 4 of ``LOG_STATUS`` (Kanpur-SF
+interface, Registers). The RTL, the register model and the testbench in
+``rtl/`` and ``tb/`` hold it. ``eco/release_1_3.patch`` keeps it as a patch on
+the 1.1 sources for the release's own stages, which apply both patches to a
+copy in ``build/eco2/src`` and run at commit 06978cd. The register model keeps
+``clear_refused``. A write of ``LOG_STATUS`` that differs from the model's
+value in any of the 32 bits sets it, one that empties the log clears it, and
+a chip or filter reset clears it. The bench compares ``LOG_STATUS`` with the
+model in all 32 bits, bit 4 included, wherever it checks the log. The
 protocol models (Kanpur-SF protocol models) do not hold the error log, so
 they are the same in every release.
 
 The run ``+test=errorlog`` checks bit 4 after every refused and every
-accepted clear. It keeps the cases of release 1.1 and adds those below.
+accepted clear. Besides the cases of release 1.1 it holds those below.
 
 .. list-table::
    :header-rows: 1
@@ -736,129 +790,204 @@ accepted clear. It keeps the cases of release 1.1 and adds those below.
 
 The same-cycle probe of release 1.1 runs with this run and requires the same
 meetings. It compares the written value with ``LOG_STATUS`` with bit 4 taken
-as 0, so for 1.3 ``tests/log_clear/refused_names.svh`` gives it the written
-bit 4 relative to ``clear_refused``. The register has no fixed name in the
-final netlist, and its value therefore comes from the bench's register model,
-which the bench's reads of ``LOG_STATUS`` check against the chip.
+as 0, so ``tests/log_clear/refused_names.svh`` (and
+``refused_flat_names.svh`` for a netlist) gives it the written bit 4 relative
+to ``clear_refused``. The register has no fixed name in the final netlist,
+and its value therefore comes from the bench's register model, which the
+bench's reads of ``LOG_STATUS`` check against the chip.
 
-``make eco2-log-clear`` runs the errorlog run with the probe on the 1.3 RTL
-and on the 1.3 final netlist, where it must pass, and on the 1.2 final
-netlist, where it must fail. On 1.2 bit 4 reads 0 after a refused clear, so
-the first refused clear already fails there. The final netlists are written
-from the final databases without the bond pads and the other cells that carry
-no logic.
+As in 1.1, a BIST failure cannot be made from the pins, so bit 4 after a
+clear that meets a BIST failure is not tested, and log source 6 does not meet
+a clear.
 
-.. list-table:: Results of ``make eco2-log-clear``
+Checks of the error log
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make log-clear`` runs the errorlog run with the probe on ``rtl/`` and on the
+final netlist, where it must pass, and on two copies of ``rtl/`` that must
+end in ``BENCH FAIL``. One copy loses the ``rtl/sf_regs.sv`` part of the 1.3
+patch, the other that of the 1.3 and then the 1.1 patch. Each part is
+reversed with no offset or fuzz allowed, so a patch that no longer matches
+``rtl/`` stops the check instead of testing something else. The final
+netlist is written from ``build/flow/final.odb`` without the bond pads and the
+other cells that carry no logic.
+
+.. list-table:: Results of ``make log-clear``
    :header-rows: 1
 
    * - Design
      - Expected
      - Result
-   * - 1.3 RTL
+   * - ``rtl/``
      - pass
+     - ``BENCH PASS``, ``LOG CLEAR PROBE PASS``
+   * - 1.4 final netlist (run 018)
      - pass
-   * - 1.3 final netlist
-     - pass
-     - pass (run 017)
-   * - 1.2 final netlist
-     - fail
-     - fails, ``BENCH FAIL 40 errors`` (run 017)
+     - ``BENCH PASS``, ``LOG CLEAR PROBE PASS``
+   * - ``rtl/`` without the 1.3 change
+     - ``BENCH FAIL``
+     - ``BENCH FAIL 40 errors``
+   * - ``rtl/`` without the 1.3 and 1.1 changes
+     - ``BENCH FAIL``
+     - ``BENCH FAIL 197 errors``, ``LOG CLEAR PROBE FAIL 36``
 
-On the 1.3 RTL the errorlog run ends with ``BENCH PASS`` after 117,115
-``bus_clk`` cycles with no error, and the probe ends with ``LOG CLEAR PROBE
-PASS`` over 59 writes of ``LOG_STATUS`` that carried the register's value.
-Each sweep holds both outcomes::
+Without the 1.3 change bit 4 reads 0 after a refused clear, so the first
+refused clear already fails. Without both changes the write of
+``LOG_STATUS`` is refused with the error status and the log is never
+emptied.
+
+In the sign-off bench on ``rtl/`` the errorlog run ends with ``BENCH PASS``
+after 117,117 ``bus_clk`` cycles with no error, and each sweep holds both
+outcomes::
 
   clear against an address parity error, offsets 1 to 7: cleared cleared cleared cleared refused refused refused
   clear against a tag parity error, offsets 2 to 8: cleared cleared cleared cleared refused refused refused
   clear against a late response, offsets -1 to 3: cleared cleared cleared refused refused
   clear against an address parity error with a late response waiting, edges 1 to 6: cleared cleared cleared cleared refused refused
   clear against a tag parity error with a late response waiting, edges 2 to 8: cleared cleared cleared cleared refused refused refused
+  CONTROL write with filter_set against a late response, offsets -1 to 2: clear clear set set
 
-The run takes 2.5 s of wall time, after a Verilator build of 545 s on one
-CPU. On the 1.3 final netlist of run 017 it also ends with ``BENCH PASS`` and
-``LOG CLEAR PROBE PASS`` (11.5 s of run after a build of 764 s on four
-CPUs). On the 1.2 final netlist the first refused clear fails::
+``make bit4-mutants`` puts each mutant of the bit into a copy of ``rtl/`` and
+``tb/`` by a ``sed`` on ``sf_regs`` and runs the errorlog run with the probe
+on it. A mutant counts as caught only when its run ends with ``BENCH FAIL``,
+so a failed build or a crash counts as a survivor. The target fails when a
+``sed`` changes nothing, when the copy without a mutant fails, or when a
+mutant survives. ``make bit4-mutants-case`` runs the same target with one
+mutant that changes no output (``clear_refused`` loaded from ``~log_clear``
+in place of ``!log_clear``), and passes only when that mutant survives while
+the copy without a mutant passes.
 
-  24659.0 ns ERROR tag parity error after the read: LOG_STATUS 00000003, ..., expected 3 entries, 0 lost, clear_refused 1
-  BENCH FAIL 40 errors
-
-``make eco2-mutants`` puts each mutant of the bit into a copy of the 1.3
-register block by a ``sed`` and runs the errorlog run with the probe on it.
-A mutant counts as caught only when its run ends with ``BENCH FAIL``, so a
-failed build or a crash counts as a survivor. The target fails when a ``sed``
-changes nothing, when the copy without a mutant fails, or when a mutant
-survives.
-
-.. list-table::
+.. list-table:: Results of ``make bit4-mutants``
    :header-rows: 1
 
    * - Mutant
      - Change in ``sf_regs``
      - Result
-     - First error
    * - none
      -
      - pass
-     -
    * - ``never_set``
      - ``clear_refused`` loads 0 on every write of ``LOG_STATUS``
      - caught, 40 errors
-     - the first refused clear (a tag parity error after the read) reads
-       0x00000003 in place of 0x00000013
    * - ``never_cleared``
      - ``clear_refused`` is set by a refused write and never cleared by a
        write
      - caught, 79 errors
-     - the write-back after the refused clears reads 0x00000010 in place of 0
    * - ``out_of_compare``
      - the comparison takes bit 4 as 0, as in 1.1
      - caught, 92 errors
-     - the write-back after the refused clears is refused and reads
-       0x00000017 in place of 0
    * - ``read_zero``
      - bit 4 reads 0
      - caught, 88 errors
-     - the first refused clear reads 0x00000003 in place of 0x00000013
    * - ``read_inverted``
      - bit 4 reads inverted
      - caught, 108 errors
-     - the read before the first clearing write gives 0x00000012 in place
-       of 0x00000002
 
-``make eco2-mutants`` gave ``ECO2 MUTANTS PASS: 5 of 5 caught, the copy
-without a mutant passes``. Each copy takes about ten minutes on one CPU,
-nearly all of it in the Verilator build.
+``make bit4-mutants`` gave ``BIT4 MUTANTS PASS: 5 of 5 caught, the copy
+without a mutant passes``, and ``make bit4-mutants-case`` passed. Each of
+these runs is a Verilator build of ten minutes or more, so ``make signoff``
+runs them four at a time with its own checks, and CI does not run them.
 
-``make bench-eco2`` runs ``signoff run signoff/kanpur_sf_eco2.toml --only
-lock,design,bench,coverage,mutants`` on the 1.3 RTL, with the nine runs of the
-bench, the errorlog run among them.
+Releases 1.1 and 1.3 were checked on their own databases by the stages and
+targets of commit 06978cd:
 
-.. list-table:: Results of ``make bench-eco2``
+.. list-table::
    :header-rows: 1
 
-   * - Figure
-     - Bar
+   * - Check
+     - Release and run
      - Result
-   * - bench runs passing
-     - 9 of 9
-     - 9 of 9, 9.08 s of simulation (at most 40 s)
-   * - lines covered
-     - 90%
-     - 98.70% (1,135 of 1,150)
-   * - branches covered
-     - 90%
-     - 97.94% (381 of 389)
-   * - mutants caught over all modules
-     - 26 of 30
-     - 30 of 30
-   * - mutants caught in control logic
-     - 14 of 20
-     - 18 of 20 (survivors 92 and 94, as in 1.1)
+   * - errorlog run with the probe on the 1.1 RTL and the ECO's final
+       netlist, and on the 1.0 RTL and the 1.0 final netlist
+     - 1.1, run 014
+     - passes on 1.1, fails on 1.0
+   * - errorlog run with the probe on the 1.3 RTL and the 1.3 final
+       netlist, and on the 1.2 final netlist
+     - 1.3, run 017
+     - passes on 1.3, fails on 1.2 with ``BENCH FAIL 40 errors``
+   * - the five mutants of bit 4 on the 1.3 RTL
+     - 1.3, run 017
+     - 5 of 5 caught
+   * - bench, coverage and mutants on the 1.3 RTL (nine runs)
+     - 1.3, run 017
+     - 9 of 9 runs pass, coverage and mutants under Coverage and mutants
 
-The sign-off of run 017 on the 1.3 database ran the same bench, coverage
-and mutants and passed them.
+Release 1.4
+-----------
 
-As in 1.1, a BIST failure cannot be made from the pins, so bit 4 after a
-clear that meets a BIST failure is not tested, and log source 6 does not meet
-a clear.
+Release 1.4 takes the filter reset into the bus domain through a two-flop
+synchronizer on ``bus_clk`` (Kanpur-SF specification, Resets and Bus
+receiver), and a write frame that reaches bit 40 runs to bit 48 (Kanpur-SF
+interface, SPI frame). These mend rows X1 and X2 (Kanpur-SF design review,
+Release 1.4).
+
+The filterreset run checks every answer at the pins. In zero-delay simulation
+a register takes all its inputs in one instant, so an answer made of the
+core's answer and the one given alone cannot appear there. What the
+synchronizer changes is when the inputs of the answer register move, and a
+probe in a second top-level module
+(``tests/filter_reset/filter_reset_probe.sv``, with the RTL names in
+``tests/filter_reset/rtl_names.svh``) watches exactly that. It follows the
+inputs of the answer register in ``sf_bus_rx`` (``due_filled``,
+``due_response``, ``due_answer``) and of the first record (``tenure_full``,
+``sequence_number``), and fails when one of them changes in a time step
+without a rising ``bus_clk`` edge while ``rst_n`` is high, or when the bus
+domain is cleared outside such a step. It also requires a bus-domain clear
+for every filter reset, and sorts the resets whose clear finds tenures in
+flight by the phase of the rise in the ``bus_clk`` period, in 20 bins of
+1 ns, all of which must be covered.
+
+``make filter-reset`` builds the testbench with the probe and the kit's cell
+and SRAM models, runs ``+test=filterreset`` on the RTL, and passes when the
+run ends with ``BENCH PASS`` and the probe with ``FILTER RESET PROBE PASS``.
+``make filter-reset-case`` runs the same on a copy of the RTL in which
+``sf_core`` asserts the filter reset straight from ``soft_reset``, as before
+the synchronizer. It checks that its edit changed exactly one line, and
+passes only when the probe fails. CI and ``make signoff`` run both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Design
+     - Expected
+     - Result
+   * - ``make filter-reset``
+     - ``rtl/``
+     - pass
+     - ``BENCH PASS``, ``FILTER RESET PROBE PASS 40 resets, 20 of 20 phase
+       bins, no input change between bus clock edges``
+   * - ``make filter-reset-case``
+     - filter reset asserted at once
+     - probe fails
+     - ``BENCH FAIL 79 errors``, ``FILTER RESET PROBE FAIL 120``
+
+On ``rtl/`` every phase bin holds two clears with tenures in flight, and the
+inputs changed 21,137 times, each at a ``bus_clk`` edge. Of the answers
+loaded after the rise 80 were filtered and 120 given alone, and 122 answers
+due near the resets differ from the answer given alone. The run took 1.06 s
+of wall time with the probe. On the copy the 120 faults are 40 bus-domain
+clears, 40 changes of ``due_filled`` and 40 of ``sequence_number`` inside a
+``bus_clk`` cycle, each at the phase of the rise. There all 200 answers
+loaded after the rise are given alone, including those at the first and
+second edges after it, where the window requires the core's answer, and
+these make the pin checks fail.
+
+The run and the probe leave these cases open:
+
+* The pin checks cannot show a mixed answer, and the probe's evidence is the
+  timing of events in zero-delay RTL simulation. Whether the clear meets the
+  answer register's setup and hold in silicon is for sign-off timing.
+* In simulation the synchronizer always clears the bus domain after the
+  second ``bus_clk`` edge that follows the rise. The clear after the third
+  edge, when the first stage resolves late, is accepted by the bench's
+  window but never occurs.
+* The run does not enter scan mode, where every domain reset is taken from
+  ``rst_n`` past its synchronizer. The registers run checks only that
+  ``soft_reset`` stays clear there.
+* The phase of ``core_clk`` at the clear is not controlled, so the release
+  of the core domain is met only at the phases that the run happens to give.
+* The probe has RTL names only and does not run on a netlist.
+* No simulation judges that the SPI address and data words hold through the
+  core's take cycle (row X2). Every write frame of the bench runs to bit 48,
+  and the sign-off crossing check holds the reason.

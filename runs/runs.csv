@@ -24,3 +24,5 @@ run,commit or state,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count
 015-spares-release-1-2,first commit after f017943 (spares on the 1.1 final database),detailed route of the spare nets (81 markers; not signed off),-,-,-,17 (allowed),81,-,-
 016-spares-signoff,3cd1c1e (spares on the 1.1 final database; same final.def in the clean clone),sign-off of 1.2 (SIGNOFF PASS with the record; see runs/016),0.066,0.00,0.072,26 (allowed),0,2331729,61.5%
 017-metal-only-release-1-3,5bde14b flow (metal-only change on the 1.2 final database; database built with the same patch and routing stages at 67f3290),sign-off of 1.3 (SIGNOFF PASS: 30 passed; see runs/017),0.066,0.00,0.072,0,0,2331729,61.5%
+018-filter-reset-new-layout first database,50e1af3 RTL and d42579f constraints (new layout of 1.4),sign-off (SIGNOFF FAIL: clock slew and data slew; 27 passed),0.143,0.00,0.065,0,0,2331729,60.5%
+018-filter-reset-new-layout,3960ab9 flow (routing stage again with the slew and clock-sink repair),sign-off of 1.4 (SIGNOFF PASS: 29 passed; see runs/018),0.112,0.00,0.045,0,0,2331729,60.5%

@@ -1,18 +1,18 @@
 name,figure,value
 kanpur_sf,bench_snoops_per_bus_clock,1
-kanpur_sf,cell_area_um2,741242
+kanpur_sf,cell_area_um2,743911
 kanpur_sf,core_area_um2,2.33173e+06
 kanpur_sf,die_area_um2,5.3546e+06
-kanpur_sf,excepted_endpoints,6846
-kanpur_sf,exceptions,69
-kanpur_sf,hold_slack_ns,0.072125
+kanpur_sf,excepted_endpoints,6802
+kanpur_sf,exceptions,71
+kanpur_sf,hold_slack_ns,0.045483
 kanpur_sf,max_delays_ns,7.5
 kanpur_sf,period_ns,7.5
-kanpur_sf,power_mw,77.061
-kanpur_sf,setup_slack_ns,0.050639
-kanpur_sf,synth_cells,31629
-kanpur_sf,timed_endpoints,40930
-kanpur_sf,wire_length_um,3.07848e+06
+kanpur_sf,power_mw,77.2179
+kanpur_sf,setup_slack_ns,0.112223
+kanpur_sf,synth_cells,31651
+kanpur_sf,timed_endpoints,40957
+kanpur_sf,wire_length_um,3.0696e+06
 kanpur_sf_eco1,bench_snoops_per_bus_clock,1
 kanpur_sf_eco1,cell_area_um2,742371
 kanpur_sf_eco1,core_area_um2,2.33173e+06
