@@ -976,8 +976,11 @@ these make the pin checks fail.
 The run and the probe leave these cases open:
 
 * The pin checks cannot show a mixed answer, and the probe's evidence is the
-  timing of events in zero-delay RTL simulation. Whether the clear meets the
-  answer register's setup and hold in silicon is for sign-off timing.
+  timing of events in zero-delay RTL simulation. The clear's own timing to
+  the answer register is checked on the layout through the reset-to-output
+  arcs by ``make filter-reset-clear`` (+12.53 ns of setup at the slow
+  corner, +1.04 ns of hold at the fast corner, run 018), which fails without
+  those arcs.
 * In simulation the synchronizer always clears the bus domain after the
   second ``bus_clk`` edge that follows the rise. The clear after the third
   edge, when the first stage resolves late, is accepted by the bench's

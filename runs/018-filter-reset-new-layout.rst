@@ -138,4 +138,12 @@ with their bad cases.
      - FAIL (clocks, electrical), 27 passed
      - PASS, 29 checks
 
+After the record was committed (d862d16), ``make signoff
+SIGNOFF_FLAGS=--release`` ran as one command on the same build folder: its
+``make gds views`` found nothing to do, the command ended ``SIGNOFF PASS
+kanpur_sf: 30 passed`` (the record check among them), and every own check
+passed with its bad case failing, in 3,575 s at 8 jobs and three checks at a
+time. CI in a fresh clone of d862d16 with an empty HOME passed in 927 s,
+beside that sign-off.
+
 What was not run or stays open is listed in the README (Open).

@@ -21,7 +21,9 @@ stated on that rule (the Kanpur-SF interface document, SPI frame). The RTL,
 reference model and testbench in `rtl/` and `tb/` hold the changes of
 releases 1.1 and 1.3, and the chip is laid out anew by the main flow from
 them, with no spare cells. In run 018 the sign-off of this database ended SIGNOFF PASS with 29 checks
-passed and none open, and every own check passed with its bad case failing.
+passed and none open, and `make signoff SIGNOFF_FLAGS=--release`, run as
+one command on the same database, ended SIGNOFF PASS with 30 checks and
+every own check passing with its bad case failing.
 The first 1.4 database of that run failed the sign-off's slew checks, and a
 scripted repair in the routing stage mended them (runs/018).
 
@@ -61,7 +63,7 @@ database); runs/012 to runs/016 give those of 1.0 to 1.2.
 | testbench | all runs pass, under 40 s | 15 of 15 items (10 runs, filterreset among them), 12.7 s of simulation | 14 of 14 (9 runs), 9.08 s |
 | filter reset against the answer register | whole answers at E8 through a filter reset in mid-traffic | no input of the answer register changes between `bus_clk` edges over 40 resets in 20 phase bins (`make filter-reset`; the old reset fails it with 120 changes); the clear reaches the answer stage with +12.53 ns of setup (slow) and +1.04 ns of hold (fast) through the reset-to-output arcs (`make filter-reset-clear`) | not met: the bus domain was cleared at any phase of `bus_clk` |
 | errorlog run with the same-cycle probe | passes on 1.1 and later | passes on the RTL and the final netlist, fails on the RTL without the 1.3 change and without both changes (`make log-clear`) | passed on the 1.3 RTL and final netlist |
-| CI | about 20 minutes | 575 s in a fresh clone with an empty HOME, 8 threads (db02ab1), beside the first sign-off | 977 s (e5a243c) |
+| CI | about 20 minutes | 575 s (db02ab1) and 927 s (d862d16) in fresh clones with an empty HOME, 8 threads, beside a sign-off | 977 s (e5a243c) |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | 30 of 30, 18 of 20; survivors 92 and 94 proved to change no output (94 under a stated assumption); the five mutants of bit 4 caught (`make bit4-mutants`) | 30 of 30, 18 of 20 |
 | coverage | 90% of lines and branches | 98.7% lines, 97.9% branches | 98.7%, 97.9% |
 | standard cells | about 32,000 | 29,250 logic cells (31,651 in the synthesized netlist), no spares | 29,364 logic cells plus 1,566 spares |
@@ -110,9 +112,9 @@ Release 1.4 is signed off with nothing in `signoff/pending`. Open points:
   registers with more than 0.2 ns of clock slew at the slow corner.
 - Hold slack is +0.045 ns at the fast corner, against +0.072 ns in 1.0 to
   1.3.
-- `make signoff` has not been run as one command: run 018 ran its parts (the
-  flow by `make gds` and `make views`, the command, and the own checks in one
-  make beside it), and the recipe itself was checked by a dry run.
+- `make signoff` ran as one command on a build folder whose stages were up
+  to date (run 018), so its rebuild from an empty folder is timed from the
+  parts: 70 minutes of flow, 3 of views and 60 of sign-off and own checks.
 - The bench change of 1.3 was written from the specification's text, but
   after the RTL change had been seen, so the two are less independent than
   the project's rule asks.
@@ -217,8 +219,8 @@ signoff`, which builds the GDS and the views, runs the command on
 output goes to `build/signoff/kanpur_sf.log`.
 In run 018 the flow from synthesis to GDS took 70 minutes at 8 threads (42
 of them in the routing stage, which took 62 when it ran again with the
-repair), the views 3, the command 34 at 7 jobs and the own checks 23 beside
-it.
+repair) and the views 3; `make signoff` on the built folder took 60 minutes
+(the command 34 of them).
 
 The project's own checks stand in where `signoff` does not measure, each
 with a bad input that must fail: the floorplan check
