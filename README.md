@@ -48,7 +48,7 @@ the releases.
 | 1.1 | ECO database built at 41c6453, signed off from a clean clone at 2f59d23 | `v1.1` at f017943 | run 014 at 2f59d23, recorded at 9387b53 |
 | 1.2 | spare database built at 3cd1c1e (identical in the clean clone) | `v1.2` at a914735 | run 016, recorded at b0bf075 |
 | 1.3 | metal-only database built with the flow of 67f3290 (identical in the clean clone) | `v1.3` at 63d2855 | run 017, recorded at ef561e3 |
-| 1.4 | new layout built with the flow of 3960ab9 | `v1.4` at the commit that runs/018 names | run 018 |
+| 1.4 | new layout built with the flow of 3960ab9 | `v1.4` at 1e9a473 | run 018 at d862d16, `--release` at 1e9a473 |
 
 ## Targets and results
 
