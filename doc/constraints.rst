@@ -235,7 +235,7 @@ crossing by its source registers.
      - ``bus_clk``
      - ``u_late_sync``
      - It changes at most once a bus cycle (20 ns), and the core takes every
-       change.
+       change while ``core_clk`` runs faster than ``bus_clk``.
    * - synchronized filter reset
      - ``bus_clk``
      - reset inputs of ``u_core_reset_sync``

@@ -397,6 +397,11 @@ through the abutted I/O cells, fillers and corner cells of the pad ring.
      - 60% of the technology LEF's DC limit
      - 11.5%, TopVia2 (run 018)
 
+A cut layer's limit is read per cut, as the SG13G2 Process Specification
+gives it under Maximum Current Densities. The LEF format defines the value
+per square micron of cut area, and read that way Via1 to Via4 would stand at
+about 95% of the limit.
+
 Board loads and timing at the pins
 ----------------------------------
 
@@ -454,6 +459,9 @@ the slow corner is 1.73 to 2.35 ns for ``bus_clk`` and up to 3.41 ns for
 output tables of the timing models span the same 1 to 15 pF, and sign-off
 holds the board load to that range.
 
+A write frame that reaches bit 40 must run to bit 48 (Kanpur-SF interface,
+SPI frame).
+
 In scan shift the tester takes the place of the bus. Inputs change 10 to 20 ns
 after the rising edge of the 50 ns scan clock, and outputs are strobed 10 ns
 before the next rising edge, as the Kanpur-SF scan document gives.
@@ -468,12 +476,13 @@ From the board, start-up runs as follows.
    ``spi_cs_n`` high and ``spi_sck`` low, ``test_mode`` and ``scan_en`` low.
 #. ``rst_n`` low for at least 40 ns (two ``bus_clk`` periods), then high while
    ``spi_cs_n`` is still high.
-#. For eight bus clocks after the release every tenure is answered with
-   retry, and after that with the unfiltered answer.
+#. Every answer through the tenth ``bus_clk`` edge after ``rst_n`` rises is
+   retry, and after that tenures get the unfiltered answer.
 #. The core clears the directory (256 write slots, about 4 us) and raises
    ``rdy``.
-#. Software invalidates the eight caches and then sets ``filter_enable``
-   (bit 0 of ``CONTROL``, address 0x01) by an SPI write that also sets
+#. Software invalidates the eight caches only after every castout announced
+   before the clear has been issued, and then sets ``filter_enable`` (bit 0
+   of ``CONTROL``, address 0x01) by an SPI write that also sets
    ``filter_set`` (bit 3).
 
 ``test_mode`` and ``scan_en`` must stay low in operation. The functional
@@ -492,7 +501,8 @@ the ``spi_sck`` domain.
    ``bist_pass``, bits 11:2 flag the failing macros (banks 0 to 7, then
    backups 0 and 1) and bits 23:16 give the first failing set.
 #. Write 0 to ``TEST``. The directory is cleared again and ``rdy`` rises.
-#. Set ``filter_enable`` again after invalidating the caches, with
+#. Software invalidates the caches only after every castout announced before
+   the clear has been issued, and then sets ``filter_enable`` again, with
    ``filter_set`` in the same write.
 
 Scan uses these pads. The chain order is written by the flow into
@@ -553,7 +563,7 @@ the pins.
        cycle in which the write takes effect. Any other value changes
        nothing, and the status is normal in both cases.
    * - ``CONTROL`` bit 16
-     - ``log_clear``, write 1 to empty the log
+     - ``log_clear``, write 1 to empty the log and clear its lost count
      - reserved, reads 0 and ignores writes
    * - ``CONTROL`` bit 0, ``filter_enable``
      - loaded from the written value
@@ -662,7 +672,7 @@ Limitations
   accepted one followed by new errors, since both are acknowledged with the
   normal status and the count may come out equal. Comparing the entries that
   were read with ``LOG0`` onwards decides it, except where two entries are
-  equal (address parity errors while the tenure counter does not move).
+  equal.
   Release 1.3 closes this with ``LOG_STATUS`` bit 4.
 * In release 1.3 the status byte of the clearing write still does not show
   its outcome, so software needs one more read of ``LOG_STATUS``. Bit 4 gives

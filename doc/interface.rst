@@ -54,7 +54,7 @@ the plain input pad and outputs the 16 mA output pad.
    * - ``bus_clk``
      - in
      -
-     - 50 MHz bus clock
+     - bus clock, at most 50 MHz
    * - ``snp_en[3:0]``
      - out
      - ``bus_clk``
@@ -120,8 +120,8 @@ Inputs are valid 9 ns after the rising edge of ``bus_clk`` at its pin and held
 of ``bus_clk`` at its pin into 10 pF and held at least 2 ns after it. The
 answer to a tenure sampled at E0 is launched at E7 and sampled by the bus at
 E8. In every other cycle the outputs are inactive (``snp_en`` low,
-``rsp_*_n`` high), except during and for eight bus clocks after a chip reset,
-when they hold the retry answer.
+``rsp_*_n`` high), except from a chip reset through the tenth ``bus_clk``
+edge after ``rst_n`` rises, when they hold the retry answer.
 
 .. list-table:: Answers
    :header-rows: 1
@@ -190,9 +190,11 @@ is decided at edge 14 for a read and edge 46 for a write. The status byte is ``0
 acknowledge) or the address is unused or read-only for a write
 (acknowledged, nothing changes, reads zero). Addresses 0x41 to 0x7F give
 ``E`` and ``A`` at once, without a handshake. A
-frame that ends before bit 40 writes nothing. Bits after 48 are ignored and
-read as zero. ``spi_cs_n`` must stay high at least one ``spi_sck`` period
-between frames.
+frame that ends before bit 40 writes nothing. A write frame that reaches bit
+40 must run to bit 48, because the end of the frame clears the address and
+data, which the core takes a few core cycles after bit 40. Bits after 48 are
+ignored and read as zero. ``spi_cs_n`` must stay high at least one
+``spi_sck`` period between frames.
 
 Registers
 ---------
@@ -227,7 +229,7 @@ in the ``spi_sck`` domain.
    * - 0x04
      - ``PENDING``
      - read
-     - 0
+     - 0x00300000
    * - 0x05
      - ``INJECT``
      - read, write
@@ -303,6 +305,9 @@ at the values that it wants.
    * - 10:8
      - held sets in use (0 to 4)
 
+``bist_active`` is set from the BIST start until the core has seen
+``bist_run`` cleared.
+
 .. list-table:: ``BIST``
    :header-rows: 1
 
@@ -316,6 +321,9 @@ at the values that it wants.
      - fail flag per macro (bit 2 for bank 0 up to bank 7, then backup 0 and 1)
    * - 23:16
      - first failing set
+
+``BIST`` keeps the result of the last run until the next BIST start or a
+chip or filter reset.
 
 .. list-table:: ``PENDING``
    :header-rows: 1
@@ -380,8 +388,10 @@ for a backup macro or for a bit beyond the bank word.
      - errors lost since the log was full (saturates at 65,535)
 
 Log entries are kept in arrival order from ``LOG0``. An entry reads as source
-in bits 31:28, macro in bits 27:24, set in bits 23:16 and the low 16 bits of the
-tenure counter in bits 15:0. An empty entry reads zero.
+in bits 31:28, macro in bits 27:24 and set in bits 23:16. Bits 15:0 hold the
+low 16 bits of the tenure counter (0x20) in the cycle in which the entry is
+written. For an error found by a tenure, that count includes the tenure and
+can already include one later tenure. An empty entry reads zero.
 
 .. list-table:: Log sources
    :header-rows: 1
@@ -389,27 +399,38 @@ tenure counter in bits 15:0. An empty entry reads zero.
    * - Source
      - Error
      - Macro field
+     - Set field
    * - 1
      - tag parity error in a bank way
      - bank 0 to 7
+     - set of the lookup
    * - 2
      - parity error in a backup entry
      - 8 or 9
+     - set of the lookup
    * - 3
      - a bank way and its backup entry both failed
      - bank
+     - set of the lookup
    * - 4
      - address parity error on the bus
      - 0
+     - ``bus_a[12:5]`` of the tenure
    * - 5
      - late response
+     - 0
      - 0
    * - 6
      - error found with every held-set register in use
      - bank
+     - set of the lookup
    * - 7
      - BIST failure
      - first failing macro
+     - first failing set
+
+Counters and the log see only tenures taken into the core. A tenure that the
+bus receiver answers alone is neither counted nor logged.
 
 ``irq_n`` is low while the log holds an entry whose source has its
 ``irq_enable`` bit set.
@@ -453,14 +474,14 @@ and bit 4 decides.
    * - Address
      - Counts
    * - 0x20
-     - coherent tenures taken into the core
+     - coherent tenures taken into the core, retried ones included
    * - 0x21 to 0x24
      - answers with ``snp_en[p]`` asserted, processors 0 to 3 (filtered and
        unfiltered answers from the core)
    * - 0x25
      - retries given by the core
    * - 0x26
-     - address parity errors
+     - address parity errors of tenures taken into the core
    * - 0x27
      - bank tag parity errors
    * - 0x28
@@ -498,16 +519,16 @@ Changes from releases 1.0 and 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In release 1.0 ``LOG_STATUS`` was read only, and a write of it returned the
-error status. The log was emptied, whatever it held, by writing 1 to bit 16
-of ``CONTROL``. An error of that core cycle was lost, together with any late
-response or BIST failure waiting in its flag. A ``CONTROL`` write
-loaded ``filter_enable`` from bit 0, and bit 3 was unused.
+error status. The log was emptied and its lost count cleared, whatever it
+held, by writing 1 to bit 16 of ``CONTROL``. An error of that core cycle was
+lost, together with any late response or BIST failure waiting in its flag. A
+``CONTROL`` write loaded ``filter_enable`` from bit 0, and bit 3 was unused.
 
 In releases 1.1 and 1.2 bit 4 of ``LOG_STATUS`` read 0 and was compared as 0.
 Software found the outcome of a clear only by reading the entries again and
-comparing them with those read before the write. Where entries were equal
-(address parity errors while the tenure counter does not move), a refused
-clear could not be told from an accepted one followed by new errors.
+comparing them with those read before the write. Where entries were equal,
+a refused clear could not be told from an accepted one followed by new
+errors.
 
 .. list-table::
    :header-rows: 1
@@ -527,7 +548,7 @@ clear could not be told from an accepted one followed by new errors.
      - reads 0
      - ``clear_refused``
    * - ``CONTROL`` bit 16
-     - ``log_clear``, empties the log
+     - ``log_clear``, empties the log and clears its lost count
      - reserved, reads 0
      - reserved, reads 0
    * - ``CONTROL`` bit 0 written as 1

@@ -176,8 +176,9 @@ answer has every output inactive.
        the castout buffer
      - write (kill)
 
-A kill tenure is RWITM, RWITM_CO or INVAL from any master, or any write from a
-non-caching master.
+A kill tenure is a coherent RWITM, RWITM_CO or INVAL from any master, or a
+coherent write from a non-caching master. A write with ``bus_gbl_n`` high is
+not a kill and does not enter the conflict history.
 
 Processor assumptions
 ~~~~~~~~~~~~~~~~~~~~~
@@ -252,8 +253,8 @@ A coherent tenure is retried, and changes nothing, when any of these holds:
 #. it finds a parity error in a new set while every held-set register is in
    use;
 #. the bus receiver answers it alone (see Bus receiver) and it is an INVAL;
-#. it is sampled during a chip reset or its answer is due in the eight bus
-   clocks after one;
+#. it is sampled during a chip reset or its answer is due by the tenth
+   ``bus_clk`` edge after ``rst_n`` rises (see Bus receiver);
 #. the tenure FIFO is full when it is sampled.
 
 The invalidate conflict covers two upgrades of one line inside the answer
@@ -426,7 +427,10 @@ way, and the backup entries are always rebuilt from the bank states written
 with them. An error in backup entries alone holds no set: the lookup is
 answered exactly and writes all ten words with the backup rebuilt from the
 banks, which counts as a repair. When the pending table is full the tenure
-that found the error is retried, and the repair is still written. A lookup
+that found the error is retried, and the repair is still written. A ``_CO``
+fill retried for its castout register makes no update, but an error that its
+lookup reads is logged, counted and repaired as for any other tenure, and its
+set is held with nothing deferred. A lookup
 logs at most one error, in the order of sources 6, 3, 1 and 2, and the lowest
 macro first.
 
@@ -515,16 +519,24 @@ tenure that was written but whose response has not arrived by E7 is late. It
 is answered retry only for a parity error or an invalidate conflict (which the
 core retries too), with no answer for a processor's CASTOUT and the unfiltered
 answer otherwise, because the core may already have made its update. A late
-response while the core is open is logged once and clears ``filter_enable``,
-since its directory update may be missing. A ``CONTROL`` write in the same
-core cycle does not undo the clear (see Filter enable). No response is
-expected to be late: at full bus rate the answers stay on time with the
-response written up to nine core cycles after the tenure leaves the FIFO.
+response while the core is open clears ``filter_enable`` and is logged as
+source 5, since its directory update may be missing. A ``CONTROL`` write in
+the same core cycle does not undo the clear (see Filter enable). Each late
+answer reaches the core as a change of a toggle through a two-flop
+synchronizer on ``core_clk``, so the core sees every late response only while
+``core_clk`` runs faster than ``bus_clk``, as it does at the rated clocks.
+With ``core_clk`` stopped or slower than ``bus_clk``, late responses that the
+core does not sample apart cancel in pairs, go unlogged and leave
+``filter_enable`` set, and the clear and the core's own lookup of a late
+tenure come in either order. No response is expected to be late: at full bus
+rate the answers stay on time with the response written up to nine core
+cycles after the tenure leaves the FIFO.
 
 The answer stage and its output register are cleared by the chip reset only.
-Their reset value is the retry answer, and for eight bus clocks after the
-chip reset is released the retry answer is driven in every slot, because
-tenures sampled during the reset have no record. Retry is the only answer that
+Their reset value is the retry answer, and the stage leaves reset through its
+own two-flop synchronizer on ``bus_clk``. Tenures sampled before the third
+``bus_clk`` edge after ``rst_n`` rises have no record, so the retry answer is
+driven in every slot through the tenth edge. Retry is the only answer that
 is safe for every tenure without a record: an INVAL sampled in the reset may
 follow another master's kill of its line, and an unfiltered answer would let
 it complete. Through a filter reset the answer stage goes on answering alone,
@@ -560,8 +572,9 @@ The error log keeps up to eight entries in arrival order and counts the
 errors that arrive while it is full, up to 65,535. It takes one entry per
 core cycle. A lookup error is logged in its own cycle. A late response or a
 BIST failure waits in a flag of its own until a cycle without a lookup error,
-and a waiting late response goes before a waiting BIST failure. The entry
-fields and sources are given in the Kanpur-SF interface under Registers.
+and a waiting late response goes before a waiting BIST failure. Late
+responses that arrive while the flag waits make no entry of their own. The
+entry fields and sources are given in the Kanpur-SF interface under Registers.
 
 Software handles errors by reading ``LOG_STATUS`` and the entries, and then
 writing the value that it read back to ``LOG_STATUS``. The write empties the
@@ -594,9 +607,10 @@ the log as it was, the error is appended or counted as lost, and bit 4 is 1.
 When bit 4 reads 0 after the write, the log was emptied, and every entry that
 it holds was logged from the clearing cycle on.
 
-In release 1.0 the log was emptied by ``CONTROL.log_clear`` whatever it held,
-and the errors of the clearing cycle and the waiting flags were dropped. An
-error logged after software had read ``LOG_STATUS`` was wiped unread. The
+In release 1.0 ``CONTROL.log_clear`` emptied the log and cleared its lost
+count whatever the log held, and the errors of the clearing cycle and the
+waiting flags were dropped. An error logged after software had read
+``LOG_STATUS`` was wiped unread. The
 window spanned at least the clearing frame, about 210 core cycles. Only a
 counter recorded such an error, where its kind has one, without its set or
 macro, so a set that had stopped filtering for a processor could not be
@@ -703,14 +717,21 @@ The core and bus domains are never reset one without the other, because each
 FIFO has a pointer in each domain. In scan mode every domain reset is taken from ``rst_n``
 directly, past its synchronizer, so that the tester controls it.
 
-After a chip or filter reset ``filter_enable`` is clear and every tenure gets
-the unfiltered answer. The core clears the directory (256 write slots, about
-4 us), then raises ``rdy`` and opens to tenures. The lookup updates the
-directory from then on, whether filtering is enabled or not. Software
-invalidates the eight caches between ``rdy`` and setting ``filter_enable``,
-which needs ``filter_set`` in the same write (see Filter enable).
-SPI accesses to core registers while the core is in reset return the error
-status and change nothing.
+After a chip or filter reset ``filter_enable`` is clear and the bus receiver
+answers every tenure alone (see Bus receiver). The core clears the directory
+(256 write slots, about 4 us), then raises ``rdy`` and opens to tenures. The
+lookup updates the directory from then on, whether filtering is enabled or
+not. SPI accesses to core registers while the core is in reset return the
+error status and change nothing.
+
+Software invalidates the eight caches after ``rdy`` has risen and every
+castout announced before the clear has been issued, and then sets
+``filter_enable``, which needs ``filter_set`` in the same write (see Filter
+enable). The same holds after the directory clear at BIST exit. A castout
+issued after the clear matches no castout register and falls to rule 3 of
+Castouts. If the processor has meanwhile filled a new line into that way and
+a repair has made the way lost, the castout clears it, and a read of the new
+line is then not forwarded to that processor.
 
 Modes
 -----
@@ -778,8 +799,9 @@ exercised in the system and in the testbench without reaching into the
 macros. Every update write writes all ten macros of its set, so the error is
 written at the first write to that set. The bit is inverted at the macro pins
 only, so the bypass carries the clean word. A bit beyond the macro's width or
-a macro above 9 inverts nothing, and the injection still completes. Arming
-again needs ``armed`` to be cleared first.
+a macro above 9 inverts nothing, and the injection still completes. A write
+of ``INJECT`` loads every field, also while ``armed`` is set, and replaces an
+injection not yet written.
 
 Derived budgets
 ---------------
@@ -802,6 +824,9 @@ Derived budgets
      - 2% per rail at 1.25 times the workload power, so 1.6% at that power
    * - electromigration
      - every grid segment and via under 60% of the technology LEF's DC limit
-       at 1.25 times the workload power
+       at 1.25 times the workload power, with a cut layer's limit read per
+       cut as the SG13G2 Process Specification gives it under Maximum
+       Current Densities (not per square micron of cut area, as the LEF
+       format defines it)
    * - power (estimate)
      - 46 mW in the macros and 45 mW in logic at the peak workload

@@ -248,8 +248,10 @@ about 7 s together.
        together, a chip reset during a write frame, a non-caching write
        followed by P2's INVAL of the same line with a chip reset between
        them, and an SPI access in the first frame after each reset
-     - unfiltered answers and retried INVALs while closed, the eight-cycle
-       hold, no late response (empty log before each reset), ``rdy`` timing,
+     - unfiltered answers and retried INVALs while closed, retry after each
+       chip reset (required through the eighth ``bus_clk`` edge after
+       ``rst_n`` rises, allowed through the thirteenth), no late response
+       (empty log before each reset), ``rdy`` timing,
        ``TEST`` cleared by ``rst_n``, an aborted or reset write changes
        nothing, exact answers after every reopen
      - 223 us, 0.32 s
@@ -721,11 +723,13 @@ it reads are given per view: the RTL (``rtl_names.svh``) and a netlist written
 by OpenROAD (``flat_names.svh``). The checks that run it are described under
 Release 1.3, since they cover both releases.
 
-Two events of the table cannot be made from the pins: a BIST failure, for
-the reason given under Not covered, and log source 6, which needs four held
-sets at a chosen phase. The probe counts BIST failures that meet a clear but
-does not require one, so the same-cycle meeting of a clear with a BIST
-failure stays untested.
+Of the events that can meet a clear, only a BIST failure cannot be made from
+the pins, for the reason given under Not covered. The probe counts BIST
+failures that meet a clear but does not require one, so the same-cycle
+meeting of a clear with a BIST failure stays untested. Log source 6 can be
+made from the pins, as ``+test=recovery`` makes it (errors planted with
+``INJECT`` in five sets and looked up within a few bus clocks), but no case
+of this run sweeps a clear over it.
 
 Release 1.3
 -----------
@@ -797,8 +801,8 @@ and its value therefore comes from the bench's register model, which the
 bench's reads of ``LOG_STATUS`` check against the chip.
 
 As in 1.1, a BIST failure cannot be made from the pins, so bit 4 after a
-clear that meets a BIST failure is not tested, and log source 6 does not meet
-a clear.
+clear that meets a BIST failure is not tested, and no case sweeps a clear
+over log source 6.
 
 Checks of the error log
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -76,7 +76,7 @@ database); runs/012 to runs/016 give those of 1.0 to 1.2.
 | mean clock arrival, slow corner | bus_clk at most 3.5 ns | bus_clk insertion 2.34 ns after the tree; sign-off's mean arrival 1.99 ns (bus_clk), 2.52 ns (core_clk) | 2.37 ns |
 | detailed routing, antennas | no violation | none | none |
 | static IR drop at the workload power | 1.6% (2% at 1.25 times) | VSS 0.64% (7.73 mV), VDD 0.42% (5.06 mV) | VSS 0.63%, VDD 0.43% |
-| supply electromigration at 1.25 times the workload power | under 60% of the LEF DC limit | 49.7% (Metal1); vias at most 11.5% (TopVia2) | 47.4% (Metal1) |
+| supply electromigration at 1.25 times the workload power | under 60% of the LEF DC limit, cut layers per cut (SG13G2 Process Specification, Maximum Current Densities) | 49.7% (Metal1); vias at most 11.5% (TopVia2) | 47.4% (Metal1) |
 | clock trunks, pad to first buffer level | twice minimum width, doubled vias | passes: 124 segments, 51 vias, none single-cut | passes: 133 segments, 62 vias |
 | power, workload | none | 77.2 mW | 78.1 mW |
 | DRC, LVS | clean, no waiver | DRC 0 markers (863 rules), LVS clean | DRC 0 markers, LVS clean |
@@ -124,10 +124,10 @@ Release 1.4 is signed off with nothing in `signoff/pending`. Open points:
 - A write of `LOG_STATUS` that returns the error status can be made only
   during a reset, which clears bit 4 anyway, so "a write not carried out
   leaves bit 4" is shown only by failed accesses to other registers.
-- The meeting of a 1.1 clear with a BIST failure in one core cycle, and log
-  source 6, cannot be made from the pins with the kit's SRAM models; late
-  responses for the clear tests are made by stopping `core_clk` in the
-  testbench (doc/verification.rst, Release 1.1).
+- The meeting of a 1.1 clear with a BIST failure in one core cycle cannot
+  be made from the pins with the kit's SRAM models. Late responses for the
+  clear tests are made by stopping `core_clk` in the testbench (Kanpur-SF
+  verification, Release 1.1).
 - Mutants 92 and 94 survive the bench; they are proved to change no output,
   94 under the tenure-timing assumption stated in doc/verification.rst.
 
