@@ -60,9 +60,10 @@ and are described in the Kanpur-SF verification plan.
        response sent as retry would cancel a completed tenure.
      - minor
      - The directory is updated after the clear whether or not filtering is
-       enabled; software invalidates the caches between ``rdy`` and filter
-       enable. A late response goes out unfiltered, is logged and clears
-       filter enable.
+       enabled; software invalidates the caches after ``rdy`` and after
+       every castout announced before the clear has been issued, and then
+       enables the filter. A late response goes out unfiltered, is logged
+       and clears filter enable.
      - ``+test=resets``; assertion that no response is late
    * - R6
      - A soft reset of the core alone restarts its FIFO read pointer while
