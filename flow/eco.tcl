@@ -39,15 +39,6 @@ proc report_timing_state {title} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-# Each round repairs setup on the wires extracted after the round before,
-# by sizing alone. Buffers that a repair inserts are sized on wire-load
-# models, because new nets carry no parasitics in a session that reads SPEF
-# (EST-0027): in run 009 two rounds of repair_design and repair_timing with
-# buffering took the routed wires from +0.05 ns to -2.65 ns. Sizing keeps
-# every net and its extracted wires. Cells are only sized up, so that no
-# macro pin loses drive, and pins are not swapped, because a swap moves a
-# net to another pin of a cell whose master stays the same. Only resized
-# cells may move, so every other cell is locked during legalization.
 # slew on the extracted wires
 # Setup repair leaves a weak driver on a long wire alone while its paths
 # have slack: in run 018 a buf_1 drove 0.39 pF across 280 um, 2.66 ns of
@@ -88,8 +79,8 @@ proc size_slew_drivers {} {
 # register whose clock slew at the slow corner is over 0.2 ns is moved to
 # the output of the nearest leaf buffer of its tree that drives fewer than
 # eight cells, which gives it the latency of the other leaves' registers,
-# and both clock nets are routed again. Registers with a sharp edge stay where the tree put
-# them, so that no other latency changes.
+# and both clock nets are routed again. Registers with a sharp edge stay
+# where the tree put them, so that no other latency changes.
 set clock_sink_slew 0.2
 proc clock_sinks_to_leaves {} {
   set block [ord::get_db_block]
@@ -151,6 +142,15 @@ proc clock_sinks_to_leaves {} {
   return [dict values $touched]
 }
 
+# Each round repairs setup on the wires extracted after the round before,
+# by sizing alone. Buffers that a repair inserts are sized on wire-load
+# models, because new nets carry no parasitics in a session that reads SPEF
+# (EST-0027): in run 009 two rounds of repair_design and repair_timing with
+# buffering took the routed wires from +0.05 ns to -2.65 ns. Sizing keeps
+# every net and its extracted wires. Cells are only sized up, so that no
+# macro pin loses drive, and pins are not swapped, because a swap moves a
+# net to another pin of a cell whose master stays the same. Only resized
+# cells may move, so every other cell is locked during legalization.
 proc eco_round {round} {
   global flow_dir
   set block [ord::get_db_block]

@@ -1,33 +1,22 @@
 FILTER_RESET_DIR ?= build/filter_reset
 FILTER_RESET_NAMES ?= tests/filter_reset/rtl_names.svh
-FILTER_RESET_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 FILTER_RESET_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 FILTER_RESET_BENCH = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 FILTER_RESET_CASE_FILE = rtl/sf_core.sv
 FILTER_RESET_CASE_RTL = $(FILTER_RESET_DIR)/case/rtl
-FILTER_RESET_MODELS = $(FILTER_RESET_DIR)/cells.v tests/scan_shift/sg13g2_slgcp_1.v \
-  $(FILTER_RESET_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-  $(FILTER_RESET_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
-  $(FILTER_RESET_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
 
 .PHONY: filter-reset filter-reset-case
 
-# kit cell models from Liberty, which gives the clock gate no function
-$(FILTER_RESET_DIR)/cells.v:
-	mkdir -p $(FILTER_RESET_DIR)
-	yosys -q -p "read_liberty -ignore_miss_func $(FILTER_RESET_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; \
-	  read_liberty -ignore_miss_func $(FILTER_RESET_REF)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib; \
-	  write_verilog -noattr $@"
-
 # The filterreset run of the testbench with the probe as a second top-level
-# module, on the RTL files $(1), in the folder $(2). The models are libraries,
-# so that unused cells add no top-level modules.
+# module, on the RTL files $(1), in the folder $(2). The cell and SRAM models
+# are those of the errorlog run, read as libraries so that unused cells add no
+# top-level modules.
 define filter_reset_run
 	mkdir -p $(2)
 	env time -f 'build %e s' verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  -Wno-MULTITOP -Wno-TIMESCALEMOD -DFUNCTIONAL --prefix Vbench --output-groups 4 --output-split-cfuncs 1000 \
 	  -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" \
-	  -Mdir $(2)/obj -o bench $(addprefix -v ,$(FILTER_RESET_MODELS)) \
+	  -Mdir $(2)/obj -o bench $(addprefix -v ,$(LOG_CLEAR_MODELS)) \
 	  $(1) $(FILTER_RESET_BENCH) $(FILTER_RESET_NAMES) tests/filter_reset/filter_reset_probe.sv \
 	  > $(2)/build.log 2>&1 || (tail -30 $(2)/build.log; echo "FILTER RESET FAIL: build"; exit 1)
 	tail -1 $(2)/build.log
@@ -39,7 +28,7 @@ define filter_reset_run
 endef
 
 # pass when the run and the probe pass
-filter-reset: $(FILTER_RESET_DIR)/cells.v
+filter-reset: $(LOG_CLEAR_DIR)/cells.v
 	$(call filter_reset_run,$(FILTER_RESET_RTL),$(FILTER_RESET_DIR)/rtl)
 	log=$(FILTER_RESET_DIR)/rtl/filterreset.log; \
 	if [ "$$(cat $(FILTER_RESET_DIR)/rtl/status)" = 0 ] && grep -q '^BENCH PASS' $$log \
@@ -51,7 +40,7 @@ filter-reset: $(FILTER_RESET_DIR)/cells.v
 
 # The same run on a copy of the RTL in which the filter reset is asserted at
 # once, as before the synchronizer. It passes only when the probe fails.
-filter-reset-case: $(FILTER_RESET_DIR)/cells.v
+filter-reset-case: $(LOG_CLEAR_DIR)/cells.v
 	rm -rf $(FILTER_RESET_CASE_RTL)
 	mkdir -p $(FILTER_RESET_CASE_RTL)
 	cp $(FILTER_RESET_RTL) $(FILTER_RESET_CASE_RTL)/
