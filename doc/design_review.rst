@@ -194,8 +194,8 @@ and are described in the Kanpur-SF verification plan.
      - The answer stage is cleared by the chip reset only and answers alone
        through a filter reset (unfiltered, INVAL retried); its reset value is
        the retry answer, held through the tenth ``bus_clk`` edge after
-       ``rst_n`` rises, since an INVAL sampled in the reset may follow a kill
-       of its line.
+       ``rst_n`` rises (the eleventh when ``rst_n`` rises at an edge), since
+       an INVAL sampled in the reset may follow a kill of its line.
      - ``+test=resets``
 
 Release 1.1

@@ -476,8 +476,9 @@ From the board, start-up runs as follows.
    ``spi_cs_n`` high and ``spi_sck`` low, ``test_mode`` and ``scan_en`` low.
 #. ``rst_n`` low for at least 40 ns (two ``bus_clk`` periods), then high while
    ``spi_cs_n`` is still high.
-#. Every answer through the tenth ``bus_clk`` edge after ``rst_n`` rises is
-   retry, and after that tenures get the unfiltered answer.
+#. Every answer through the tenth ``bus_clk`` edge after ``rst_n`` rises
+   (the eleventh when ``rst_n`` rises at an edge) is retry, and after that
+   tenures get the unfiltered answer.
 #. The core clears the directory (256 write slots, about 4 us) and raises
    ``rdy``.
 #. Software invalidates the eight caches only after every castout announced

@@ -2,13 +2,15 @@ Kanpur-SF interface
 ===================
 
 This document gives what is seen at the pins and registers of ``kanpur_sf``
-in release 1.3. The behaviour behind it is in the Kanpur-SF specification.
+in release 1.4. The behaviour behind it is in the Kanpur-SF specification.
 Release 1.1 differs from release 1.0 only in how the error log is cleared and
 how ``filter_enable`` is set. Release 1.2 adds spare cells to the layout and
 changes nothing that this document describes. Release 1.3 adds bit 4 of
 ``LOG_STATUS``, ``clear_refused``, which shows whether the last write of
-``LOG_STATUS`` was refused (see Registers). The pins are the same in every
-release.
+``LOG_STATUS`` was refused (see Registers). In release 1.4 the filter reset
+acts from the second or third ``bus_clk`` edge after bit 40 and needs
+``bus_clk`` running (see Registers), and a write frame that reaches bit 40 runs
+to bit 48 (see SPI frame). The pins are the same in every release.
 
 Ports
 -----
@@ -121,7 +123,8 @@ of ``bus_clk`` at its pin into 10 pF and held at least 2 ns after it. The
 answer to a tenure sampled at E0 is launched at E7 and sampled by the bus at
 E8. In every other cycle the outputs are inactive (``snp_en`` low,
 ``rsp_*_n`` high), except from a chip reset through the tenth ``bus_clk``
-edge after ``rst_n`` rises, when they hold the retry answer.
+edge after ``rst_n`` rises (the eleventh when ``rst_n`` rises at an edge),
+when they hold the retry answer.
 
 .. list-table:: Answers
    :header-rows: 1

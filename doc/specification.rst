@@ -13,16 +13,13 @@ Ports, registers and the SPI frame are specified in the Kanpur-SF interface
 document. The floorplan and power grid are derived in the Kanpur-SF floorplan
 document.
 
-The RTL is frozen at commit 6562989, in which the status pads ``rdy`` and
-``irq_n`` gained their own registers. The layout is built from that RTL, and
-any later change to it is made as an ECO on the routed database. Release 1.1
-is such an ECO. It changes how the error log is cleared and how
-``filter_enable`` is set (see Error log and Filter enable), and the pins,
-modes, scan chains and clock tree stay as in release 1.0. Release 1.2 adds
-spare cells to the base layers of 1.1 and changes no function. Release 1.3
-adds the status bit ``clear_refused`` to ``LOG_STATUS`` (see Error log). It is
-made from those spare cells, so only the metal and via layers change, and the
-pins, modes, scan chains and clock tree stay as in release 1.2.
+This specification describes release 1.4. Its layout is built anew by the
+main flow from the RTL, which holds the changes of releases 1.1 and 1.3 and
+the filter reset synchronizer of 1.4 (see Bus receiver and Resets).
+Releases 1.1 to 1.3 were made on the routed database of release 1.0: 1.1
+changes how the error log is cleared and how ``filter_enable`` is set (see
+Error log and Filter enable), 1.2 adds spare cells, and 1.3 adds the status
+bit ``clear_refused`` to ``LOG_STATUS`` (see Error log).
 
 Structure
 ---------
@@ -254,7 +251,8 @@ A coherent tenure is retried, and changes nothing, when any of these holds:
    use;
 #. the bus receiver answers it alone (see Bus receiver) and it is an INVAL;
 #. it is sampled during a chip reset or its answer is due by the tenth
-   ``bus_clk`` edge after ``rst_n`` rises (see Bus receiver);
+   ``bus_clk`` edge after ``rst_n`` rises (the eleventh when ``rst_n`` rises
+   at an edge; see Bus receiver);
 #. the tenure FIFO is full when it is sampled.
 
 The invalidate conflict covers two upgrades of one line inside the answer
@@ -536,11 +534,14 @@ The answer stage and its output register are cleared by the chip reset only.
 Their reset value is the retry answer, and the stage leaves reset through its
 own two-flop synchronizer on ``bus_clk``. Tenures sampled before the third
 ``bus_clk`` edge after ``rst_n`` rises have no record, so the retry answer is
-driven in every slot through the tenth edge. Retry is the only answer that
-is safe for every tenure without a record: an INVAL sampled in the reset may
-follow another master's kill of its line, and an unfiltered answer would let
-it complete. Through a filter reset the answer stage goes on answering alone,
-on ``bus_clk`` edges only. The filter reset enters the bus domain through a
+driven in every slot through the tenth edge. When ``rst_n`` rises within the
+setup and hold window of a ``bus_clk`` edge, that edge may not take it: the
+stage then leaves reset one edge later, tenures sampled before the fourth
+edge have no record, and the retry answer is driven through the eleventh
+edge. Retry is the only answer that is safe for every tenure without a
+record: an INVAL sampled in the reset may follow another master's kill of its
+line, and an unfiltered answer would let it complete. Through a filter reset
+the answer stage goes on answering alone, on ``bus_clk`` edges only. The filter reset enters the bus domain through a
 two-flop synchronizer on ``bus_clk``, so the registers that it clears there
 change just after a ``bus_clk`` edge, and the inputs of the answer register
 and of the records never change inside the capture window of an edge.
