@@ -16,10 +16,11 @@ document.
 This specification describes release 1.4. Its layout is built anew by the
 main flow from the RTL, which holds the changes of releases 1.1 and 1.3 and
 the filter reset synchronizer of 1.4 (see Bus receiver and Resets).
-Releases 1.1 to 1.3 were made on the routed database of release 1.0: 1.1
-changes how the error log is cleared and how ``filter_enable`` is set (see
-Error log and Filter enable), 1.2 adds spare cells, and 1.3 adds the status
-bit ``clear_refused`` to ``LOG_STATUS`` (see Error log).
+Releases 1.1 to 1.3 were changes made in turn on the routed database of
+release 1.0: 1.1 changes how the error log is cleared and how
+``filter_enable`` is set (see Error log and Filter enable), 1.2 adds spare
+cells, and 1.3 adds the status bit ``clear_refused`` to ``LOG_STATUS`` (see
+Error log).
 
 Structure
 ---------

@@ -63,7 +63,7 @@ database); runs/012 to runs/016 give those of 1.0 to 1.2.
 | testbench | all runs pass, under 40 s | 15 of 15 items (10 runs, filterreset among them), 12.7 s of simulation | 14 of 14 (9 runs), 9.08 s |
 | filter reset against the answer register | whole answers at E8 through a filter reset in mid-traffic | no input of the answer register changes between `bus_clk` edges over 40 resets in 20 phase bins (`make filter-reset`; the old reset fails it with 120 changes); the clear reaches the answer stage with +12.53 ns of setup (slow) and +1.04 ns of hold (fast) through the reset-to-output arcs (`make filter-reset-clear`) | not met: the bus domain was cleared at any phase of `bus_clk` |
 | errorlog run with the same-cycle probe | passes on 1.1 and later | passes on the RTL and the final netlist, fails on the RTL without the 1.3 change and without both changes (`make log-clear`) | passed on the 1.3 RTL and final netlist |
-| CI | about 20 minutes | 575 s (db02ab1) and 927 s (d862d16) in fresh clones with an empty HOME, 8 threads, beside a sign-off | 977 s (e5a243c) |
+| CI | about 20 minutes | 575 s (db02ab1) and 927 s (d862d16) in fresh clones with an empty HOME, 8 threads, beside a sign-off; 678 s (02c2907) with nothing beside it | 977 s (e5a243c) |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | 30 of 30, 18 of 20; survivors 92 and 94 proved to change no output (94 under a stated assumption); the five mutants of bit 4 caught (`make bit4-mutants`) | 30 of 30, 18 of 20 |
 | coverage | 90% of lines and branches | 98.7% lines, 97.9% branches | 98.7%, 97.9% |
 | standard cells | about 32,000 | 29,250 logic cells (31,651 in the synthesized netlist), no spares | 29,364 logic cells plus 1,566 spares |
@@ -110,6 +110,11 @@ Release 1.4 is signed off with nothing in `signoff/pending`. Open points:
   setup, as in the first database, and one for slew) and moved two
   registers to other leaves of their clock tree; the move takes only
   registers with more than 0.2 ns of clock slew at the slow corner.
+- The signed-off database was built with the flow of 3960ab9. Since then
+  only comments of `flow/eco.tcl` changed (44ff940), but the routing stage's
+  inputs are compared by content, so `make` at a later commit routes again
+  (about 62 minutes); that the new `final.def` equals run 018's has not been
+  shown.
 - Hold slack is +0.045 ns at the fast corner, against +0.072 ns in 1.0 to
   1.3.
 - `make signoff` ran as one command on a build folder whose stages were up
