@@ -11,7 +11,8 @@ from the six core supply pads of each rail, with Metal5 straps over the macros.
 The flow derives every size below from the synthesized netlist at each run,
 so the figures move with the design, and the floorplan check holds the placed
 result to the targets. The tables give the figures of the plan and of the
-present synthesis of the frozen RTL (6562989), as run 006 built it.
+synthesis of run 006 (release 1.0). Release 1.4 (run 018) keeps that outline
+and the macro positions.
 
 Die and core
 ------------
@@ -30,7 +31,7 @@ those that electrical repair needs.
    * - Item
      - Rule
      - Plan
-     - Present synthesis
+     - Run 006
    * - standard cells, scan area
      - from the netlist
      - 650,000 um2
@@ -74,7 +75,7 @@ The core origin is a multiple of 30.24 um, the least common multiple of the
 site width (0.48 um) and the row height (3.78 um), so that rows and the Metal1
 to Metal5 tracks (0.48 um across, 0.42 um up) start on the same grid at the
 core's lower left corner. The core is square to within one site (0.48 um).
-At the present synthesis the core side and the first origin step (393.12 um)
+In run 006 the core side and the first origin step (393.12 um)
 give a die of 2,314 um, on which 20 pads of 82 um fit a side.
 
 Channels and gaps
@@ -92,9 +93,9 @@ a routing cell cut deep by a macro edge keeps few Metal2 tracks for the pins.
 With both edges aligned, a channel is 62.80 um and a gap 2.04 um. Whole
 routing cells left over at the north edge widen the channels from the north.
 The column starts 0.30 um above the core's lower edge, and 2.46 um stay empty
-above bank 0 at the present synthesis.
+above bank 0 in run 006.
 
-The present column takes 1,524.36 um of the 1,527.12 um core:
+The column of run 006 takes 1,524.36 um of the 1,527.12 um core:
 
 .. math::
 
@@ -130,7 +131,7 @@ the aligned column not fit, the floorplan stage stops.
 Electrical repair during placement adds buffers after the core has been
 sized, and placement splits the tie nets that hold the ``RESET_B`` pins of
 flip-flops without a reset into groups of eight (654 tie cells added). Together
-they add 1.3 points at the present synthesis, which is why the floorplan check
+they add 1.3 points in run 006, which is why the floorplan check
 allows 53% within 2 points. The clock tree and timing repair add more, which
 Kanpur-SF back end lists.
 
@@ -241,8 +242,8 @@ on the lower edge (Metal2), so a macro in R0 has its pins down and one in MX
 has them up. Each pair faces across a channel, which holds the two
 ``sf_bank`` slices and opens east toward the lookup control. Channels and
 gaps are derived under Die and core, and the backup pair stands on the south
-edge with its own channel. The positions below are those of the present
-synthesis, as the lower edge of each macro.
+edge with its own channel. The positions below are those of run 006, as
+the lower edge of each macro.
 
 .. list-table::
    :header-rows: 1
@@ -302,7 +303,7 @@ Keep-out
 --------
 
 The southeast square of the core, a quarter of the core side, is left for the
-total-dose monitor. It is 381.72 um wide at the present synthesis (394.07 um in
+total-dose monitor. It is 381.72 um wide in run 006 (394.07 um in
 the plan) and takes 6.25% of the core. The rows are cut short at its west
 edge, a hard placement blockage covers it, and a routing obstruction covers it
 on every metal from Metal1 to TopMetal2. The obstruction also keeps every strap
